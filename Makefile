@@ -109,23 +109,22 @@ frl_lane-abstract: frl_lane-place
 # views when frlrx_partition names them.
 frlrx_partition ?= $(frl_lane_views)
 export PARTITION_DIR := $(abspath $(frlrx_partition))
-frlrx_config := flow/frlrx/config.mk flow/frlrx/clock.mk flow/frlrx/route.mk
 
-frlrx.synth = $(frlrx_rtl) $(wildcard $(dir $(frlrx_sdc))frlrx.*) $(call orfs_sdc,frlrx) $(common) $(frlrx_config) \
+frlrx.synth = $(frlrx_rtl) $(wildcard $(dir $(frlrx_sdc))frlrx.*) $(call orfs_sdc,frlrx) $(common) flow/frlrx/config.mk \
   flow/common/scan.tcl flow/frlrx/scan_swap.tcl $(frlrx_partition)/frl_lane.lef
 
 $(eval $(call stage_rule,frlrx,synth,))
 frlrx-synth: frl_lane-abstract
 
-frlrx.floorplan = $(common) $(frlrx_config) flow/common/macros.tcl flow/common/pins.tcl \
+frlrx.floorplan = $(common) flow/frlrx/config.mk flow/common/macros.tcl flow/common/pins.tcl \
   flow/frlrx/macros.tcl flow/frlrx/tapcell.tcl flow/frlrx/pdn.tcl flow/frlrx/pins.tcl
-frlrx.place = $(common) $(frlrx_config) flow/common/scan.tcl flow/frlrx/scan_stitch.tcl flow/frlrx/clock_roots.tcl flow/frlrx/global_place_post.tcl \
+frlrx.place = $(common) flow/frlrx/config.mk flow/common/scan.tcl flow/frlrx/scan_stitch.tcl flow/frlrx/clock_roots.tcl flow/frlrx/global_place_post.tcl \
   $(frlrx_partition)/frl_lane_slow.lib $(frlrx_partition)/frl_lane_fast.lib
-frlrx.cts = $(common) $(frlrx_config) flow/common/clock.tcl flow/frlrx/tree_prepare.tcl \
+frlrx.cts = $(common) flow/frlrx/clock.mk flow/common/clock.tcl flow/frlrx/tree_prepare.tcl \
   flow/frlrx/tree_repair.tcl flow/frlrx/tree_report.tcl
-frlrx.grt = $(common) $(frlrx_config)
-frlrx.route = $(common) $(frlrx_config)
-frlrx.finish = $(common) $(frlrx_config) flow/common/final_timing.tcl
+frlrx.grt = $(common) flow/frlrx/route.mk
+frlrx.route = $(common) flow/frlrx/route.mk
+frlrx.finish = $(common) flow/frlrx/route.mk flow/common/final_timing.tcl
 
 $(eval $(call stage_rule,frlrx,floorplan,synth))
 $(eval $(call stage_rule,frlrx,place,floorplan))
