@@ -19,7 +19,9 @@ proc ports_matching { patterns } {
 }
 
 # Spreads pins evenly over part of one die edge, on free tracks of one layer. Tracks within
-# reach of a supply wire on that layer are skipped, so pins can share a layer with straps.
+# reach of a supply wire on that layer are skipped, so pins can share a layer with straps. The
+# reach is the spacing that the layer's table gives the strap's own width, since a wide strap
+# needs more room than the layer's minimum (0.072 um against 0.032 um beside an M6 strap).
 proc place_edge_pins { side layer_name names low_um high_um } {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -27,7 +29,6 @@ proc place_edge_pins { side layer_name names low_um high_um } {
   set die [$block getDieArea]
   set width [$layer getWidth]
   set depth [expr { max(3 * $width, int(ceil(double([$layer getArea]) * $dbu * $dbu / $width))) }]
-  set clearance [expr { $width + [$layer getSpacing] }]
 
   set grid [$block findTrackGrid $layer]
   set tracks [expr { $side in {west east} ? [$grid getGridY] : [$grid getGridX] }]
@@ -39,9 +40,13 @@ proc place_edge_pins { side layer_name names low_um high_um } {
     }
     foreach swire [$net getSWires] {
       foreach wire [$swire getWires] {
-        if { [$wire getTechLayer] eq $layer } {
-          lappend blocked [expr { $side in {west east} ? [list [$wire yMin] [$wire yMax]] : [list [$wire xMin] [$wire xMax]] }]
+        if { [$wire getTechLayer] ne $layer } {
+          continue
         }
+        set span [expr { $side in {west east} ? [list [$wire yMin] [$wire yMax]] : [list [$wire xMin] [$wire xMax]] }]
+        set strap_width [expr { [lindex $span 1] - [lindex $span 0] }]
+        set reach [expr { $width / 2 + [$layer getSpacing [expr { max($strap_width, $width) }]] }]
+        lappend blocked [list {*}$span $reach]
       }
     }
   }
@@ -55,7 +60,8 @@ proc place_edge_pins { side layer_name names low_um high_um } {
     }
     set usable 1
     foreach span $blocked {
-      if { $track + $clearance > [lindex $span 0] && $track - $clearance < [lindex $span 1] } {
+      lassign $span span_low span_high reach
+      if { $track + $reach > $span_low && $track - $reach < $span_high } {
         set usable 0
         break
       }
