@@ -29,6 +29,49 @@ proc pin_centre { iterm } {
   centre [$iterm getBBox]
 }
 
+# Orders one clock's flops of a band so that the flops of each gated clock follow one another, and
+# strip order within each. A hop between two gated groups needs their skew back as hold delay in
+# both modes. Before repair in run 015, the pixel FIFOs' interleaved entries left 1,235 scan inputs
+# short of hold at FF in func, 14 ns in all. The groups are visited nearest first.
+proc gated_order { flops start end strip_height } {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [[[[lindex $flop 0] findITerm CLK] getNet] getName] $flop
+  }
+  set centres [dict create]
+  dict for {name members} $groups {
+    set x 0
+    set y 0
+    foreach flop $members {
+      incr x [lindex $flop 1]
+      incr y [lindex $flop 2]
+    }
+    dict set centres $name [list [expr { $x / [llength $members] }] [expr { $y / [llength $members] }]]
+  }
+
+  set sequence {}
+  set point $start
+  set remaining [dict keys $groups]
+  while { $remaining != {} } {
+    set nearest [lindex [lsort -integer -index 1 [lmap name $remaining {
+      list $name [distance $point [dict get $centres $name]]
+    }]] 0 0]
+    lappend sequence $nearest
+    set point [dict get $centres $nearest]
+    set remaining [lsearch -all -inline -not -exact $remaining $nearest]
+  }
+
+  set order {}
+  set point $start
+  foreach name $sequence next [lrange $sequence 1 end] {
+    set towards [expr { $next eq "" ? $end : [dict get $centres $next] }]
+    lassign [strip_order [dict get $groups $name] $point $towards $strip_height] part length
+    lappend order {*}$part
+    set point [lrange [lindex $part end] 1 2]
+  }
+  return [list $order [llength $sequence]]
+}
+
 # top scan flops by clock
 array set clock_of {}
 set flops {}
@@ -82,7 +125,7 @@ foreach chain {0 1 2 3 4 5 6 7} {
       set previous [add_lockup "scan_lockup_${chain}_$lockups" $previous $clock_net $point]
       incr lockups
     }
-    lassign [strip_order $group $point $target [expr { round(2.16 * $dbu) }]] order length
+    lassign [gated_order $group $point $target [expr { round(2.16 * $dbu) }]] order gated_groups
     foreach flop $order {
       set inst [lindex $flop 0]
       link [$inst findITerm SI] $previous
@@ -90,7 +133,7 @@ foreach chain {0 1 2 3 4 5 6 7} {
     }
     set point [lrange [lindex $order end] 1 2]
     set clock_net [[[lindex $order end 0] findITerm CLK] getNet]
-    lappend summary "[llength $order] on $clock"
+    lappend summary "[llength $order] on $clock in $gated_groups gated groups"
     incr stitched [llength $order]
   }
   if { $clock_net != "NULL" } {

@@ -242,6 +242,78 @@ delay_chain core_clk_tree $core_tree_loads $core_target [top_register_pins core_
 delay_chain cfg_clk_tree $cfg_tree_loads [expr { $core_target - 125.0 }] [top_register_pins cfg_clk]
 detailed_placement
 estimate_parasitics -placement
+
+# SRAM clocks
+# Each rate-buffer SRAM takes its clock from a copy of the nearest leaf buffer, which put its
+# clock pin 96 ps after its write-data registers at FF on the tree of run 015, against a 50 ps
+# hold window at its inputs: 487 write-data pins then needed 25 ns of hold delay in all. The
+# copy's input climbs the tree a buffer at a time while the SRAM's clock arrives more than 10 ps
+# after the earliest register that drives its inputs. Setup at those inputs keeps most of the
+# cycle, and the SRAM's own clock-to-output delay covers hold on its read side.
+proc input_registers { inst_name } {
+  set inputs [lmap pin [get_pins $inst_name/*] {
+    expr { [get_property $pin direction] eq "input" && ![get_property $pin is_clock] ? $pin : [continue] }
+  }]
+  set pins {}
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    if { [get_property $pin is_clock] } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+foreach inst [$block getInsts] {
+  if { ![string match fakeram* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clock_iterm [$inst findITerm clk]
+  set buffer [[[$clock_iterm getNet] getFirstOutput] getInst]
+  set clock_pin [get_pins [$inst getName]/clk]
+  set earliest [tcl::mathfunc::min {*}[lmap pin [input_registers [$inst getName]] { get_property $pin arrival_max_rise }]]
+  set target [expr { $earliest + 10.0 }]
+  set levels 0
+  while { [get_property $clock_pin arrival_max_rise] > $target } {
+    set parent [[[$buffer findITerm A] getNet] getFirstOutput]
+    if { $parent == "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]] } {
+      break
+    }
+    set grandparent [[[$parent getInst] findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $grandparent
+    incr levels
+    estimate_parasitics -placement
+  }
+  utl::info FLW 968 [format "%s: clock buffer %d levels up, arrival %.1f ps, earliest input register %.1f ps" \
+    [$inst getName] $levels [get_property $clock_pin arrival_max_rise] $earliest]
+}
+
+# shift alignment
+# In shift every root mux passes scan_clk. It reaches the cfg mux without the divider and the
+# pixel muxes over nets of their own, and the partitions' scan_clk pins over one long net, which
+# on the tree of run 015 gave arrivals of 21 to 219 ps at FF at those pins against 183 ps at the
+# partitions' core_clk pins. The partitions were signed off with both pins on one clock edge, and
+# in shift every functional path between two trees is timed. Each mux's scan input, and each
+# partition's scan_clk pin, gets a delay chain until its registers or its pin arrive with the
+# core_clk registers or the partition's core_clk pin.
+set shift_groups {}
+foreach {clock mux} {cfg_clk u_cfg_clk_mux.u_mux pix_clk0 u_pix_clk_mux0.u_mux pix_clk1 u_pix_clk_mux1.u_mux} {
+  lappend shift_groups $clock [top_register_pins $clock] [[$block findInst $mux] findITerm B1]
+}
+set core_registers [top_register_pins core_clk]
+set_case_analysis 1 [get_ports test_mode]
+set core_shift [mean_arrival $core_registers]
+foreach {clock registers scan_input} $shift_groups {
+  delay_chain ${clock}_scan_leg [list $scan_input] $core_shift $registers
+}
+foreach iterm $::partition_clock_pins {
+  set lane [[$iterm getInst] getName]
+  delay_chain ${lane}_scan_clk [list [[$iterm getInst] findITerm scan_clk]] \
+    [mean_arrival [get_pins $lane/core_clk]] [get_pins $lane/scan_clk]
+}
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement
+estimate_parasitics -placement
 source $::env(BLOCK_DIR)/tree_report.tcl
 unset_case_analysis [get_ports test_mode]
 
@@ -265,9 +337,12 @@ set test_pins [get_ports {test_mode scan_en scan_clk}]
 set_case_analysis 0 $test_pins
 repair_hold func
 unset_case_analysis $test_pins
+# As in sign-off's shift constraints, the rx clocks are held low, so the partitions' rx inputs,
+# whose own muxes take scan_clk, are not timed against them.
 set_case_analysis 1 [get_ports {test_mode scan_en}]
+set_case_analysis 0 [get_ports rx_clk*]
 repair_hold shift
-unset_case_analysis [get_ports {test_mode scan_en}]
+unset_case_analysis [get_ports {test_mode scan_en rx_clk*}]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
