@@ -47,7 +47,7 @@ $(1)-$(2): $(if $(3),$(1)-$(3))
 	@echo "source $$(abspath $$($(1)_sdc))" | cmp -s - $$(call orfs_sdc,$(1)) || \
 	  echo "source $$(abspath $$($(1)_sdc))" > $$(call orfs_sdc,$(1))
 	$$(call stamp,check,$(1),$(2))
-	$$(call orfs,$(1),$(2)) $(2)
+	$$(call orfs,$(1),$(2)) $$($(1).$(2).args) $(2)
 	$$(call stamp,save,$(1),$(2))
 endef
 
@@ -124,7 +124,8 @@ frlrx.cts = $(common) flow/frlrx/clock.mk flow/common/clock.tcl flow/frlrx/tree_
   flow/frlrx/tree_repair.tcl flow/frlrx/tree_report.tcl
 frlrx.grt = $(common) flow/frlrx/route.mk
 frlrx.route = $(common) flow/frlrx/route.mk
-frlrx.finish = $(common) flow/frlrx/route.mk flow/common/final_timing.tcl
+frlrx.finish = $(common) flow/frlrx/route.mk flow/common/final_timing.tcl flow/frlrx/net_names.tcl
+frlrx.finish.args = PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/frlrx/net_names.tcl
 
 $(eval $(call stage_rule,frlrx,floorplan,synth))
 $(eval $(call stage_rule,frlrx,place,floorplan))
@@ -193,7 +194,7 @@ frlrx-eco: frlrx-finish
 	  ECO_HOLD_MARGIN=$(frlrx_eco_margin) ECO_MODE=func ECO_INPUT=$(frlrx_eco)/6_1_shift.odb ECO_OUTPUT=$(frlrx_eco)/6_1_fill.odb
 	cp $(call orfs_results,frlrx)/6_final.sdc $(frlrx_eco)/6_1_fill.sdc
 	cp $(call orfs_results,frlrx)/6_final.sdc $(frlrx_eco)/6_final.sdc
-	$(call orfs,frlrx,finish) FLOW_VARIANT=eco do-6_report do-gds
+	$(call orfs,frlrx,finish) $(frlrx.finish.args) FLOW_VARIANT=eco do-6_report do-gds
 
 # The partition's typical view, for hold at TT at the top. The platform names no typical
 # library list, so the session is given one.
