@@ -1000,6 +1000,26 @@ timed as synchronous paths with that offset and take hold delay where
 needed. ``rx_clk`` stays in its partition's west part and is kept short,
 which eases hold at the lane inputs.
 
+Each rate-buffer SRAM takes its clock from a buffer beside its clock pin,
+fed from the register tree. That buffer's input is moved up the tree, one
+level at a time, until the SRAM's clock arrives no more than 10 ps after the
+earliest register that drives its inputs, because the SRAM's inputs have a
+50 ps hold window and its write-data registers sit on an early gated branch.
+
+``scan_clk`` enters at the south edge beside ``core_clk`` and reaches the
+root muxes and the partitions' ``scan_clk`` pins over one net, which the
+flow's clock net repair buffers. In ``shift`` the trees must arrive
+together, because every functional path between two of them is timed on
+``scan_clk``, and because each partition was signed off with its
+``scan_clk`` and ``core_clk`` pins on one clock edge. The scan input of the
+``cfg_clk`` and ``pix_clk`` root muxes, and each partition's ``scan_clk``
+pin, therefore get a delay chain that is sized in the flow, with
+``test_mode`` at 1, until their registers or the pin arrive with the top's
+``core_clk`` registers or the partition's ``core_clk`` pin. These chains
+carry no functional clock. A chain can only add delay, so a sink that the
+net reaches later than its target keeps its own arrival, which is the case
+of port 0's pixel mux and of the partitions of lanes 0 to 2.
+
 cfg_clk_out and cfg_phase
 -------------------------
 
@@ -1100,15 +1120,20 @@ top's flops are sorted from north to south and cut into eight bands of
 equal count, band 0 the northernmost. Chain N runs:
 
 #. from ``scan_in[N]`` through band N, grouped by clock in the order
-   ``cfg_clk``, ``pix_clk0``, ``pix_clk1``, ``core_clk``, with a lockup
-   latch after each group,
+   ``core_clk``, ``cfg_clk``, ``pix_clk0``, ``pix_clk1``, with a lockup
+   latch after each group, and within a clock by gated branch, the
+   nearest branch next,
 #. through core chains 1, 2 and 3 of partition N,
 #. through a lockup latch on partition N's ``core_clk``,
 #. through the ``rx`` chain of partition N to ``scan_out[N]``.
 
 The lockup latches are ``DLLx1`` cells, transparent while their clock is
 low, and take the clock of the segment that launches into them, which gives
-every hop between two clock trees half a shift cycle of hold margin. The
+every hop between two clock trees half a shift cycle of hold margin. A hop
+between two gated branches of one clock has no latch and needs the
+branches' skew as hold delay in both modes, which is why each branch is
+stitched whole. ``core_clk`` comes first because ``scan_in`` is timed on
+``core_clk`` in ``func``. The
 chain ends on the ``rx`` chain because that tree cannot be reached from the
 top, so no latch is needed at ``scan_out``.
 

@@ -99,7 +99,10 @@ foreach inst [$block getInsts] {
 # Chain N runs from scan_in[N] through the top's flops in the Nth of eight bands of equal count,
 # north first, then through partition N's core chains and last its rx chain to scan_out[N]. Every
 # chain so carries one partition and an eighth of the top. The rx chain ends at the port, where no
-# lockup is needed, since the partition's rx tree cannot be reached from the top.
+# lockup is needed, since the partition's rx tree cannot be reached from the top. Within a band the
+# core_clk flops come first, since scan_in is timed on core_clk in func: a chain that began on a
+# pixel flop became a core_clk to pix_clk0 crossing with its 1 ns bound, and failed it by 282 ps at
+# global route (run 017).
 set flops [lsort -integer -decreasing -index 2 $flops]
 set total [llength $flops]
 set first 0
@@ -116,7 +119,7 @@ foreach chain {0 1 2 3 4 5 6 7} {
   set lockups 0
   set clock_net "NULL"
   set summary {}
-  foreach clock {cfg_clk pix_clk0 pix_clk1 core_clk} {
+  foreach clock {core_clk cfg_clk pix_clk0 pix_clk1} {
     set group [lsearch -all -inline -exact -index 3 $band $clock]
     if { $group == {} } {
       continue

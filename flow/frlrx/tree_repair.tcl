@@ -22,7 +22,7 @@ utl::info FLW 947 "[[$::forward_buffer_pin getInst] getName] on [$cfg_net getNam
 proc add_buffer { master_name name input_net x y } {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  set output_net [odb::dbNet_create $block $name]
+  set output_net [odb::dbNet_create $block ${name}_out]
   $output_net setSigType CLOCK
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm Y] connect $output_net
@@ -213,8 +213,8 @@ proc delay_chain { label loads target sinks } {
     estimate_parasitics -placement
     set previous $arrival
     set arrival [mean_arrival $sinks]
-    set step [expr { max(1.0, ($arrival - $previous) / $batch) }]
-    set batch [expr { max(1, int(($target - $arrival) / $step)) }]
+    set step [expr { max(10.0, ($arrival - $previous) / $batch) }]
+    set batch [expr { min(40 - $count, max(1, int(($target - $arrival) / $step))) }]
   }
   utl::info FLW 964 [format "%s: %d delay buffers, registers' mean arrival %.1f ps for a target of %.1f ps" \
     $label $count $arrival $target]
