@@ -105,8 +105,9 @@ Findings
        registers inside the partitions' leaf band.
      - clock script, flat timing script
      - partition passes: ``core_clk`` skew 59.9 ps at SS, 57.0 at TT and
-       56.9 at FF, insertion 335 ps at SS (run 013). Flat timing: see the
-       flat timing script below
+       56.9 at FF, insertion 335 ps at SS (run 013). Flat timing on the
+       routed top passes: 90.3, 91.5 and 93.5 ps through the hierarchy at
+       SS, TT and FF (run 016)
    * - DR10
      - A late divider puts the ``cfg_clk`` leaves above 420 ps, and an early
        one needs about 140 ps of hold delay on every register-bridge bit.
@@ -114,10 +115,10 @@ Findings
      - ``cfg_clk`` as an early group from the spine's root, 100 to 150 ps
        ahead of ``core_clk``, with that offset budgeted on the crossings.
      - flat timing script
-     - not run yet on a routed top. The tree report of run 015 (placement
-       parasitics, estimate) gives ``cfg_clk`` at 439 to 495 ps, 95 ps
-       ahead of the top's ``core_clk`` registers on the means: over its
-       limit, because the ``cfg_clk`` registers sit 220 um from the divider
+     - fails on the routed top (flat timing, run 016): ``cfg_clk`` reaches
+       its registers within 427.2 ps at SS and leads the top's ``core_clk``
+       registers by 93.1, 76.8 and 67.0 ps at SS, TT and FF on the means,
+       because the ``cfg_clk`` registers sit 220 um from the divider
    * - DR11
      - Two 16.72 um SRAMs side by side with west pins put the east one's
        pins against the west one's body, and the 49 um region has no room
@@ -191,8 +192,9 @@ Findings
        232.956 x 314.82 um, die 234.968 x 316.82 um, 1.35 times taller than
        wide.
      - floorplan check, utilization script
-     - 46.4% at the top's first placement (commit 76dd36c), 51.7% at
-       global route after hold repair (run 015). Routed not run yet
+     - 46.4% at the top's first placement (commit 76dd36c), 51.7% on the
+       routed top (run 016), 50.0% at global route on the tree that needs
+       fewer hold buffers (run 019)
    * - I-2
      - The first floorplan's 15 um access strip between the two SRAMs of a pair is a
        channel wider than the specification's 12 um limit.
@@ -327,31 +329,31 @@ three figures come from the ``workload`` run.
    * - utilization script
      - Cells plus macros over the core, less the partitions' footprints at
        the top, on the routed and hold-repaired database of each level.
-     - partition 53.5% routed (run 013), top 51.7% at global route (run
-       015)
+     - partition 53.5% routed (run 013), top 51.7% routed (run 016)
    * - clock script
      - Insertion, skew and hold margin of each clock in each mode and
        corner, on the extracted database.
      - partition passes at SS, TT and FF in both modes (run 013)
    * - hold-buffer script
      - Hold buffers against the 8% and 10% budgets.
-     - partition 3.7% (run 013). Top fails: 13.7% at global route (run
-       015)
+     - partition 3.7% (run 013). Top fails on the routed top of run 016
+       (13.7%); 7.5% at global route on the new tree (run 019)
    * - flat timing script
      - Clock arrivals at every ``core_clk`` and ``cfg_clk`` register of the
        eight partitions and the top, at SS and FF, with the register-bridge
        hold and the AXI4-Lite port timing against ``cfg_clk_out``.
-     - an estimate on the top's first tree without top parasitics (run 010)
-       fails: 134 ps of hierarchy skew, ``cfg_clk`` 70 ps after ``core_clk``
+     - fails on the routed top (run 016) on hold in both modes and on the
+       ``cfg_clk`` limits; ``core_clk`` insertion 546.0 ps and 90.3 ps of
+       skew through the hierarchy at SS pass
    * - top global route
      - Global route of the top with the macros placed, with no overflow in
        the SRAM access strips.
-     - no overflow on any layer (runs 011 and 015)
+     - no overflow on any layer (runs 011, 015, 017 and 019)
    * - scan shift simulation
      - A flush of every chain through the stitched netlist.
-     - passes on both placed levels and on the routed partition: four
-       partition chains of 355 to 570 flops, eight top chains of 2,932 and
-       2,933 flops (run 013, commit 45aaacb)
+     - passes on both placed levels, on the routed partition and on the
+       routed top: four partition chains of 355 to 570 flops, eight top
+       chains of 2,932 and 2,933 flops (runs 013 and 016)
 
 Known weaknesses
 ================

@@ -1137,7 +1137,7 @@ stitched whole. ``core_clk`` comes first because ``scan_in`` is timed on
 chain ends on the ``rx`` chain because that tree cannot be reached from the
 top, so no latch is needed at ``scan_out``.
 
-.. list-table:: Chains as stitched (top placement, commit 76dd36c)
+.. list-table:: Chains as stitched (top at global route, run 019, commit af17696)
    :header-rows: 1
    :widths: 40 60
 
@@ -1146,9 +1146,9 @@ top, so no latch is needed at ``scan_out``.
    * - partition chains
      - ``rx`` 355 flops, ``core`` 569, 570 and 570, 2,064 in all
    * - top scan flops per chain
-     - 867 or 868
+     - 868 or 869, of 6,947
    * - chain length
-     - 2,931 to 2,932 flops
+     - 2,932 to 2,933 flops
    * - lockup latches
      - 29 (3 to 5 a chain)
 

@@ -14,3 +14,7 @@ run,level,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area 
 013,frl_lane,eco (finish; sign-off whole),0 (worst +146),0,+2.5 shift FF (sign-off),0,0,3440,2b4e79f
 014,frlrx,cts (four attempts stopped at hold repair),,,"992 / 3,276 func SS / FF misses before repair",,,,ed39f56
 015,frlrx,route (detailed route not finished at the record),-308 (grt),-1422 (grt),-119 on 1260 endpoints (grt),0,"8 (M6 spacing), route not ended",5439 cells + 5618 SRAM (51.7%),2e4b3a5
+016,frlrx,finish (sign-off whole; no ECO),-227 (sign-off func SS),"-3926 (sign-off func SS, 51 endpoints)",-228 shift SS (sign-off; 723 endpoints at FF),0,"8 (M6 spacing, partition pins); deck passes (154 of 768 windows)",5439 cells + 5618 SRAM (51.7%),3b9bf5e + 95047ef finish
+017,frlrx,grt (route stopped),-282 (grt),-754 (grt),"-36 func / -45 shift FF on 223 / 7 endpoints (grt, sign-off constraints, estimate)",0,,4894 cells + 5618 SRAM,b564c2f
+018,frlrx,cts (stopped; scan_clk trunk withdrawn),,,"4,471 + 2,733 hold buffers inserted",,,,uncommitted
+019,frlrx,grt (route started),0 (grt),0 (grt),"-36 func / -38 shift FF on 225 / 7 endpoints (grt, sign-off constraints, estimate)",0,,5093 cells + 5618 SRAM (50.0%),af17696

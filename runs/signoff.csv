@@ -15,3 +15,19 @@ frl_lane,setup_slack_ns,0.145914
 frl_lane,synth_cells,20710
 frl_lane,timed_endpoints,8880
 frl_lane,wire_length_um,99175.4
+frlrx,bench_lane_gbps,12.0032
+frlrx,bench_port_mpixel_s,1188
+frlrx,bench_rs_latency_cycles,12
+frlrx,cell_area_um2,5280.77
+frlrx,core_area_um2,73339.2
+frlrx,die_area_um2,74442.6
+frlrx,excepted_endpoints,1298
+frlrx,exceptions,18
+frlrx,hold_slack_ns,-0.228353
+frlrx,max_delays_ns,3.5
+frlrx,period_ns,1
+frlrx,power_mw,44.8052
+frlrx,setup_slack_ns,-0.226542
+frlrx,synth_cells,25660
+frlrx,timed_endpoints,31124
+frlrx,wire_length_um,228092

@@ -44,11 +44,16 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
 
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp*", "s_axi_rresp*"]
+reason = "every access is answered OKAY, an unmapped address too (it reads 0 and ignores writes), so both responses are tied to 2'b00"
+
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out and the partitions' scan_in low, and those pins reach only the partitions' scan inputs, which scan_en low deselects"
 
 [[timing.port]]
 name = "*"
@@ -91,8 +96,15 @@ reason = "port running level, which makes the pixel side drain its fifo while th
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_port*.u_pixel_fifo.entries"]
+from = ["u_port*.u_pixel_fifo.g_entry[*].entry_q"]
+to = ["u_port*.u_pixel_fifo.read_entry"]
 reason = "fifo entries, read only once the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_lane*.scan_in"]
+reason = "scan path into each partition's rx chain, which its flops take only with scan_en high in shift, where both sides run on scan_clk behind the lockup latch"
 
 [[crossing]]
 scheme = "static"

@@ -7,27 +7,36 @@ in four 256x128 SRAMs and regenerates 4:4:4 timing at four pixels per pixel cloc
 The design is specified in [doc/specification.rst](doc/specification.rst), its ports and registers in
 [doc/interface.rst](doc/interface.rst), and chip integration in [doc/integration.rst](doc/integration.rst).
 
-![placed top](doc/images/frlrx_place.png)
+![routed top](runs/016-frlrx-routed.png)
 
-The picture shows the placed top: the eight partitions in the west column and the two rate-buffer SRAM
-pairs in the east region.
+The picture shows the routed top of run 016: the eight partitions in the west column and the two
+rate-buffer SRAM pairs in the east region.
 
-**The design is not signed off.** The partition gives SIGNOFF PASS on its routed database (run 013). The top has a
-new clock structure (run 014), and its first detailed route was down to 8 M6 spacing markers and still running when
-this was written (run 015). The top has not yet been through a whole sign-off run. The open items are in
-[signoff/pending](signoff/pending) and below.
+**The design is not signed off.** The partition gives SIGNOFF PASS on its routed database (run 013, on the pin
+placement before commit db0eaf4). The top has been routed to GDS and through a whole sign-off run once (run 016,
+before any ECO, on the clock tree of run 015), with the verdict SIGNOFF FAIL on slew, port buffers, setup on one
+scan input, hold in both modes, one clock pin's slew, eight M6 spacing markers, the sign-off configuration of the
+logic checks, and three registers that the RTL comparison left undecided. DRC, LVS, IR drop, power, the bench on the
+netlist and the mutants passed. Since then the top's tree needs about half the hold buffers (runs 017 and 019, at
+global route), and the pin placer keeps the spacing that the M6 markers broke (run 020, the partition routed with no
+marker). The partition's ECO and views with the new pins, the top's ECO and a sign-off run of the new tree have not
+been completed. The open items are in [signoff/pending](signoff/pending) and below.
 
 RTL freeze is declared on the RTL of commit 5fa8db8, which `rtl/` has kept since. The partition's whole sign-off
-run and the top's runs through global route called for no change to the RTL: every miss since has been one of
-layout, clock structure or hold repair. The top's logic checks on its final netlist (crossings, equivalence, the
-match to the RTL) come only with its whole sign-off run, which has not been made. A later change to `rtl/` needs a
-reason from a report, a review or a failing test, named in its commit.
+run and the top's (run 016) called for no change to the RTL: every miss since has been one of layout, clock
+structure, hold repair or sign-off configuration. The top's logic checks on its final netlist (structure,
+crossings and equivalence on a second run with the configuration as committed, gate-level simulation and coverage in
+the whole run) pass on run 016, except the comparison with the RTL, which left three registers of the timing
+generators undecided. A later change to `rtl/` needs a reason from a report, a review or a failing test, named in
+its commit.
 
 ## Targets and results
 
 Figures from the testbench come from `signoff run --only bench` on commit 5fa8db8 and again from the partition's
-whole sign-off run 013; layout figures name their run in [runs/](runs/runs.csv). The top's figures after the tree
-rest on the partition's timing views and placement parasitics, so they are estimates.
+whole sign-off run 013; layout figures name their run in [runs/](runs/runs.csv). Figures at global route rest on
+estimated parasitics and are marked as estimates. The top's sign-off figures time each partition by its Liberty view,
+and paths that touch a rate-buffer SRAM by its typical-only view, so those paths are estimates too; flat timing reads
+both levels' netlists and extracted parasitics.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,19 +48,19 @@ rest on the partition's timing views and placement parasitics, so they are estim
 | Setup at SS, partition | no negative slack | +146 ps (sign-off) | run 013 |
 | Hold at SS / TT / FF, partition, func | no negative slack | +16.0 / +11.9 / +5.6 ps (sign-off) | run 013 |
 | Hold at SS / TT / FF, partition, shift | no negative slack | +16.0 / +11.1 / +2.5 ps (sign-off) | run 013 |
-| Setup at SS, top | no negative slack | -308 ps at global route, with the flow's constraints of both modes together | run 015 |
-| Hold, top | no negative slack | -119 ps on 1,260 endpoints at global route after hold repair, which stopped at the buffer limit | run 015 |
+| Setup at SS, top | no negative slack | -227 ps in func on `scan_in[1]` into a pixel flop (sign-off, before ECO); no miss at global route after the chains were reordered (run 019, estimate) | run 016, run 019 |
+| Hold, top | no negative slack | func -8 / -20 / -33 ps, shift -228 / -164 / -131 ps at SS / TT / FF (sign-off, before ECO) | run 016 |
 | Hold buffers, partition | at most 8% of cell area | 3.7% (109 um2) | run 013 |
-| Hold buffers, top | at most 10% of cell area | 13.7% (9,912 cells, 723 um2) at global route | run 015 |
+| Hold buffers, top | at most 10% of cell area | 13.7% (9,912 cells, 723 um2) routed; 7.5% (5,080 cells) at global route on the new tree | run 016, run 019 |
 | core_clk skew inside the partition | 60 ps share (80 ps per domain) | 59.9 ps at SS, 57.0 at TT, 56.9 at FF | run 013 |
 | core_clk insertion inside the partition | at most 350 ps | 335 ps at SS | run 013 |
-| Insertion top pin to leaf, skew through the hierarchy | 595 ps, 100 ps | partition leaves 501 to 574 ps, top registers 506 to 607 ps: 607 ps and 106 ps (tree report, estimate) | run 015 |
-| cfg_clk insertion | at most 420 ps, leading core_clk by 100 to 150 ps | 439 to 495 ps, leading by 95 ps on the means (tree report, estimate) | run 015 |
-| SLVT share of cells | at most 28% | 11.1% partition, 3.7% top at global route | run 013, run 015 |
-| Utilization | 54% partition, 52% top | partition 53.5% routed, top 51.7% at global route | run 013, run 015 |
-| Top channels | at most 12 um | 12.000 um strip, 10.274 um gaps | run 015 |
-| Static IR drop | 1% partition, 2% top | partition 0.53% on VDD (sign-off); top not judged | run 013 |
-| Routing layers | partition M1 to M6, top to M7 | partition M2 to M6 signals, M1 to M6 supply | run 013 |
+| Insertion top pin to leaf, skew through the hierarchy | 595 ps, 100 ps | 546.0 ps and 90.3 ps at SS (91.5 at TT, 93.5 at FF), flat timing on sign-off's netlists and SPEF | run 016 |
+| cfg_clk insertion | at most 420 ps, leading core_clk by 100 to 150 ps | 427.2 ps at SS, leading by 93.1 / 76.8 / 67.0 ps at SS / TT / FF on the means (flat timing) | run 016 |
+| SLVT share of cells | at most 28% | 11.1% partition, 3.7% top routed | run 013, run 016 |
+| Utilization | 54% partition, 52% top | partition 53.5% routed, top 51.7% routed (50.0% at global route on the new tree) | run 013, run 016, run 019 |
+| Top channels | at most 12 um | 12.000 um strip, 10.274 um gaps | run 016 |
+| Static IR drop | 1% partition, 2% top | partition 0.53% on VDD (sign-off); top 1.38% on VDD and 1.53% on VSS (sign-off, with the partitions' and SRAMs' power as estimates) | run 013, run 016 |
+| Routing layers | partition M1 to M6, top to M7 | partition M2 to M6 signals, M1 to M6 supply; top M2 to M7 signals, supply to M9 | run 013, run 016 |
 
 Open items, each with its figure and cause, are in [signoff/pending](signoff/pending).
 
