@@ -1433,25 +1433,27 @@ from its ``workload`` run at commit 718a2a7.
    * - hold-buffer area, partition
      - hold buffers over standard-cell area
      - at most 8%
-     - 3.9% (1,577 buffers, 115 um2), before the ECO stage and with shift
-       hold not yet met
-     - run 006
+     - 3.7% (109 um2), routed after the ECO
+     - run 013
    * - hold-buffer area, top
      - hold buffers over standard-cell area
      - at most 10%
-     - to be measured
-     -
+     - 13.7% routed on the tree of run 015; 7.5% at global route on the
+       present tree
+     - runs 016 and 019
    * - utilization, partition
      - by the utilization script, routed
      - at most 54%
-     - to be measured (54% by the flow's own area report)
-     - run 006
+     - 53.5%
+     - run 013
    * - utilization, top
      - by the utilization script, routed
      - at most 52%
-     - to be measured (46.4% at placement)
-     - top placement, commit 76dd36c
+     - 51.7%
+     - run 016
 
-Timing figures of the top rest on the partition's placed abstract and on the
-SRAMs' typical-only views, so they will be estimates until the top is timed
-with the routed partition's views. No top timing figure is given yet.
+The top's sign-off timing takes each partition from its routed Liberty views
+and the SRAMs from their typical-only views, so paths through them are
+estimates. Flat timing reads both levels' netlists and extracted parasitics.
+The top's timing figures are in the README's table of targets, with their
+runs.
