@@ -7,10 +7,10 @@ frlrx_placed = $(call orfs_results,frlrx)/3_place.odb
 
 ci: ci-function ci-flow ci-early ci-own
 
-# lock, design description, bench and mutants at both levels
+# lock, design description, bench, mutants and, since RTL freeze, coverage at both levels
 ci-function:
-	signoff run signoff/frl_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_CI)/frl_lane_function
-	signoff run signoff/frlrx.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_CI)/frlrx_function
+	signoff run signoff/frl_lane.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(SIGNOFF_CI)/frl_lane_function
+	signoff run signoff/frlrx.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out $(SIGNOFF_CI)/frlrx_function
 
 # both levels through global placement, held to the floorplan and scan targets
 ci-flow: frl_lane-place frlrx-place

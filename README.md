@@ -72,7 +72,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs sign-off's lock, design, bench and mutant checks at both levels, takes the partition through global
+It runs sign-off's lock, design, bench, mutant and coverage checks at both levels, takes the partition through global
 placement and holds it to the floorplan and scan targets, runs sign-off's early constraint checks on both levels,
 and runs the project's own checks, each once on a bad input that must fail.
 
