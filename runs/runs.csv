@@ -17,4 +17,4 @@ run,level,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area 
 016,frlrx,finish (sign-off whole; no ECO),-227 (sign-off func SS),"-3926 (sign-off func SS, 51 endpoints)",-228 shift SS (sign-off; 723 endpoints at FF),0,"8 (M6 spacing, partition pins); deck passes (154 of 768 windows)",5439 cells + 5618 SRAM (51.7%),3b9bf5e + 95047ef finish
 017,frlrx,grt (route stopped),-282 (grt),-754 (grt),"-36 func / -45 shift FF on 223 / 7 endpoints (grt, sign-off constraints, estimate)",0,,4894 cells + 5618 SRAM,b564c2f
 018,frlrx,cts (stopped; scan_clk trunk withdrawn),,,"4,471 + 2,733 hold buffers inserted",,,,uncommitted
-019,frlrx,grt (route started),0 (grt),0 (grt),"-36 func / -38 shift FF on 225 / 7 endpoints (grt, sign-off constraints, estimate)",0,,5093 cells + 5618 SRAM (50.0%),af17696
+019,frlrx,finish (no sign-off; no ECO),+83.7 (flow final report SS),0,"-58.3 SS / -53.7 FF on 132 / 169 endpoints (flow final report)",0,"8 (M6 spacing, partition pins)",5093 cells + 5618 SRAM (50.0%),af17696

@@ -1,5 +1,5 @@
-019 frlrx: the committed tree at global route
-=============================================
+019 frlrx: the committed tree, routed
+=====================================
 
 Run 017's tree, with every chain starting on its band's ``core_clk`` flops, the tree's added
 buffers naming their nets apart, and the delay chain bounded (commit ``af17696``), built from the
@@ -51,5 +51,21 @@ frequency steering and the register bridge, which the flow's repair, with both c
 session, left about 36 ps short of sign-off's view at FF. The floorplan and chain checks pass
 (2,932 to 2,933 flops a chain, 29 lockups).
 
-Detailed routing of this run was started at the end of the session; its result is not part of
-this record.
+Detailed route and finish
+-------------------------
+
+The run was then routed and finished in a separate checkout on 8 threads (route 5_2 about 2 h
+under load). Markers after each pass::
+
+    9751  1061  636  19  9  9  14  8  8  8
+
+The eight left are the partition pins of run 016, since these partition views still have the
+old pins. The flow's final report (extracted, the flow's constraints of both modes together),
+against run 016 on run 015's tree::
+
+    run 016  slow  setup worst  -221.8 ps    slow hold -127.8 ps (152 endpoints)   fast hold -85.8 ps (1151 endpoints)
+    run 019  slow  setup worst    83.7 ps    slow hold  -58.3 ps (132 endpoints)   fast hold -53.7 ps (169 endpoints)
+
+Own checks on the routed database: hold buffers 5,080 cells, 370.3 um2, 7.50% (PASS against
+10%); SLVT 4.3%; utilization 50.0%; widest channel 12.000 um; signals M2 to M7. No sign-off
+run, flat timing or ECO was made on it, so its sign-off slack is not known.

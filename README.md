@@ -16,10 +16,10 @@ rate-buffer SRAM pairs in the east region.
 placement before commit db0eaf4). The top has been routed to GDS and through a whole sign-off run once (run 016,
 before any ECO, on the clock tree of run 015), with the verdict SIGNOFF FAIL on slew, port buffers, setup on one
 scan input, hold in both modes, one clock pin's slew, eight M6 spacing markers, and the sign-off configuration of the
-logic checks. DRC, LVS, IR drop, power, the bench on the netlist and the mutants passed. Since then the top's tree needs about half the hold buffers (runs 017 and 019, at
-global route), and the pin placer keeps the spacing that the M6 markers broke (run 020, the partition routed with no
+logic checks. DRC, LVS, IR drop, power, the bench on the netlist and the mutants passed. Since then the top's tree needs about half the hold buffers (run 019, routed to
+GDS with 7.5% of hold buffers and +83.7 ps of setup at SS in the flow's own report), and the pin placer keeps the spacing that the M6 markers broke (run 020, the partition routed with no
 marker). The partition's ECO and views with the new pins, the top's ECO and a sign-off run of the new tree have not
-been completed. The open items are in [signoff/pending](signoff/pending) and below.
+been made. The open items are in [signoff/pending](signoff/pending) and below.
 
 RTL freeze is declared on the RTL of commit 5fa8db8, which `rtl/` has kept since. The partition's whole sign-off
 run and the top's (run 016) called for no change to the RTL: every miss since has been one of layout, clock
@@ -46,10 +46,10 @@ both levels' netlists and extracted parasitics.
 | Setup at SS, partition | no negative slack | +146 ps (sign-off) | run 013 |
 | Hold at SS / TT / FF, partition, func | no negative slack | +16.0 / +11.9 / +5.6 ps (sign-off) | run 013 |
 | Hold at SS / TT / FF, partition, shift | no negative slack | +16.0 / +11.1 / +2.5 ps (sign-off) | run 013 |
-| Setup at SS, top | no negative slack | -227 ps in func on `scan_in[1]` into a pixel flop (sign-off, before ECO); no miss at global route after the chains were reordered (run 019, estimate) | run 016, run 019 |
+| Setup at SS, top | no negative slack | -227 ps in func on `scan_in[1]` into a pixel flop (sign-off, before ECO); +83.7 ps on the new tree and chain order (the flow's final report, both modes' constraints together, no sign-off run) | run 016, run 019 |
 | Hold, top | no negative slack | func -8 / -20 / -33 ps, shift -228 / -164 / -131 ps at SS / TT / FF (sign-off, before ECO) | run 016 |
 | Hold buffers, partition | at most 8% of cell area | 3.7% (109 um2) | run 013 |
-| Hold buffers, top | at most 10% of cell area | 13.7% (9,912 cells, 723 um2) routed; 7.5% (5,080 cells) at global route on the new tree | run 016, run 019 |
+| Hold buffers, top | at most 10% of cell area | 13.7% (9,912 cells, 723 um2) routed on the old tree; 7.5% (5,080 cells, 370 um2) routed on the new tree, before its ECO and sign-off | run 016, run 019 |
 | core_clk skew inside the partition | 60 ps share (80 ps per domain) | 59.9 ps at SS, 57.0 at TT, 56.9 at FF | run 013 |
 | core_clk insertion inside the partition | at most 350 ps | 335 ps at SS | run 013 |
 | Insertion top pin to leaf, skew through the hierarchy | 595 ps, 100 ps | 546.0 ps and 90.3 ps at SS (91.5 at TT, 93.5 at FF), flat timing on sign-off's netlists and SPEF | run 016 |
