@@ -67,14 +67,20 @@ $(eval $(call stage_rule,frl_lane,finish,route))
 # and GDS. Each session loads one mode and one corner, as sign-off times them, and starts from
 # the database that the session before it wrote. Hold is repaired at FF and TT, then setup and
 # slew at SS, in each mode, and a second pass at each corner repairs only what the first broke.
-# Hold is repaired to 12 ps, since sign-off read a scan input's path 7 ps worse than the ECO's
-# own session did (run 008), and to 16 ps in the second pass. A session whose route is left
+# Hold is repaired to 12 ps, since flat timing reads hold inside a partition up to 6 ps worse
+# than the partition alone, and a session agrees with sign-off within 2.2 ps (run 021). The
+# second pass repairs to 6 ps, so that a session that finds a miss mends the endpoints near it
+# rather than every endpoint that the first pass left between 12 and 16 ps (596 buffers in a
+# trial of run 021 at 16 ps, which took utilization over 54%). A session whose route is left
 # with markers, or stops with DRT-1231, names the held nets in the way and runs a second time.
 # A session whose database is newer than its input is not run again, so that a stopped ECO
-# goes on from the last session it saved.
+# goes on from the last session it saved. The last session routes the whole block once more,
+# to repair the corner spacing that the router does not check against held wires.
 frl_lane_eco := $(BUILD)/frl_lane/results/asap7/frl_lane/eco
-frl_lane_eco_sessions := $(foreach mode,shift func,$(foreach corner,fast typical slow,$(mode):$(corner):12)) \
-  $(foreach mode,shift func,$(foreach corner,fast typical slow,$(mode):$(corner):16))
+# both passes over every mode and corner, with each pass's hold margin, then the last route
+eco_sessions = $(foreach margin,$(1) $(2),$(foreach mode,shift func,$(foreach corner,fast typical slow,$(mode):$(corner):$(margin)))) \
+  route:slow:0
+frl_lane_eco_sessions := $(call eco_sessions,12,6)
 frl_lane_eco_typical := $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
 .PHONY: frl_lane-eco
 frl_lane-eco: frl_lane-finish
@@ -210,10 +216,12 @@ $(eval $(call report_rules,frl_lane,1600))
 $(eval $(call closure_rules,frl_lane,800,eco))
 $(eval $(call report_rules,frlrx,1200))
 
-# ECO on the routed top, in the same sessions as on the partition. The typical corner reads the
-# partition's typical view.
+# ECO on the routed top, in the same sessions as on the partition. Hold is repaired to 6 ps in
+# both passes, since the top's own paths need no room for flat timing inside a partition, and
+# each buffer counts against the top's 10% share. The typical corner reads the partition's
+# typical view.
 frlrx_eco := $(BUILD)/frlrx/results/asap7/frlrx/eco
-frlrx_eco_sessions := $(frl_lane_eco_sessions)
+frlrx_eco_sessions := $(call eco_sessions,6,6)
 frlrx_eco_typical := $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $$(PARTITION_DIR)/frl_lane_typical.lib
 .PHONY: frlrx-eco
 frlrx-eco: frlrx-finish
@@ -236,6 +244,7 @@ frlrx-eco: frlrx-finish
 	  input=$$output; \
 	done; \
 	cp $$input $(frlrx_eco)/6_1_fill.odb
+	SUPPLY_DATABASE=$(frlrx_eco)/6_1_fill.odb openroad -no_init -no_splash -exit flow/common/supply_pins.tcl
 	cp $(call orfs_results,frlrx)/6_final.sdc $(frlrx_eco)/6_1_fill.sdc
 	cp $(call orfs_results,frlrx)/6_final.sdc $(frlrx_eco)/6_final.sdc
 	$(call orfs,frlrx,finish) $(frlrx.finish.args) FLOW_VARIANT=eco do-6_report do-gds

@@ -27,6 +27,8 @@ except ImportError:
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC_DFF|ICG)")
 SCAN_FLOP = re.compile(r"^SDF")
 BUFFER = re.compile(r"^(BUF|INV|HB)")
+# names that hold repair gives its buffers, in the flow and in the ECO
+HOLD_BUFFER = re.compile(r"^hold(\d+$|_mend_\d)")
 SYNC_FIRST_STAGE = re.compile(r"\.meta_q\b")
 PLACED = {"PLACED", "FIRM", "LOCKED", "FIXED", "COVER"}
 
@@ -64,6 +66,8 @@ LEVELS = {
         "partition": "frl_lane",
         "lanes": 8,
         "lane_pins": "rx_*",
+        # the ECO may delay these lane inputs for hold in shift, never rx_clk
+        "hold_lane_pins": ["rx_data*", "rx_rst_n*"],
         # The lane ports' buffers stand in a strip of rows west of the column, whose west face is on
         # the site grid and on the 0.192 um grid that keeps the partitions' pins on the top's tracks.
         "strip_min_um": 2.0,
@@ -555,7 +559,7 @@ class TopChecker(Checker):
                 continue
             if inst.getMaster().getName() == self.rules["tap"]:
                 tapped.add(box.yMin())
-            elif not self.is_port_buffer(inst):
+            elif not self.is_port_buffer(inst) and not self.is_lane_hold_buffer(inst):
                 strangers.append(inst.getName())
         bare = sorted(levels - tapped)
         if bare:
@@ -564,10 +568,41 @@ class TopChecker(Checker):
             problems.append(f"{len(strangers)} cells other than taps and port buffers, e.g. {strangers[0]}")
         self.report(not problems, "strip", "; ".join(problems) or
                     f"{len(rows)} rows of {um(row_end - self.core.xMin(), self.dbu):.3f} um, each with a tap, "
-                    "nothing else but port buffers")
+                    "nothing else but port buffers and hold buffers on lane inputs")
+
+    def takes_hold_delay(self, pin):
+        # a partition lane pin that the ECO may delay for hold
+        return any(fnmatch.fnmatchcase(pin, pattern) for pattern in self.rules["hold_lane_pins"])
+
+    def is_lane_hold_buffer(self, inst):
+        # a hold buffer whose chain of hold buffers ends on a partition's lane data pin
+        seen = 0
+        while HOLD_BUFFER.match(inst.getName()) and seen < 16:
+            net = inst.findITerm("Y").getNet()
+            loads = [iterm for iterm in (net.getITerms() if net else []) if iterm.isInputSignal()]
+            if len(loads) != 1:
+                return False
+            load = loads[0]
+            if load.getInst().getMaster().getName() == self.rules["partition"]:
+                return self.takes_hold_delay(load.getMTerm().getName())
+            inst = load.getInst()
+            seen += 1
+        return False
+
+    def behind_hold_buffers(self, net):
+        # the net ahead of the hold buffers that the ECO put in front of a lane pin, and their count
+        count = 0
+        while net is not None:
+            drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+            if len(drivers) != 1 or not HOLD_BUFFER.match(drivers[0].getName()) or len(list(net.getITerms())) != 2:
+                break
+            net = drivers[0].findITerm("A").getNet()
+            count += 1
+        return net, count
 
     def ports_behind(self, net):
         # the ports on a net, or on the input of the one buffer that drives it
+        net, _ = self.behind_hold_buffers(net)
         if net is None:
             return []
         if list(net.getBTerms()):
@@ -607,12 +642,16 @@ class TopChecker(Checker):
         problems = []
         masters = {}
         lane_buffers = 0
+        hold_buffers = 0
         for lane in self.partitions():
             for iterm in lane.getITerms():
                 if not fnmatch.fnmatchcase(iterm.getMTerm().getName(), self.rules["lane_pins"]):
                     continue
                 pin = f"{lane.getName()}/{iterm.getMTerm().getName()}"
-                net = iterm.getNet()
+                net, held = self.behind_hold_buffers(iterm.getNet())
+                if held and not self.takes_hold_delay(iterm.getMTerm().getName()):
+                    problems.append(f"{pin} behind {held} hold buffers")
+                hold_buffers += held
                 drivers = [other for other in (net.getITerms() if net else []) if other.isOutputSignal()]
                 buffer = drivers[0].getInst() if len(drivers) == 1 else None
                 if buffer is None or not BUFFER.match(buffer.getMaster().getName()):
@@ -635,13 +674,17 @@ class TopChecker(Checker):
                 # odb calls a DEF FIXED instance FIRM
                 if str(buffer.getPlacementStatus()) not in ("FIRM", "FIXED"):
                     problems.append(f"{buffer.getName()} {buffer.getPlacementStatus()}, not FIXED")
-                if not buffer.isDoNotTouch() or not source.isDoNotTouch() or not net.isDoNotTouch():
+                # The routed top's ECO releases the data pins' nets for hold delay, so only before
+                # routing must those stay kept.
+                released = net.getWire() is not None and self.takes_hold_delay(iterm.getMTerm().getName())
+                if not buffer.isDoNotTouch() or not source.isDoNotTouch() or not (net.isDoNotTouch() or released):
                     problems.append(f"{buffer.getName()} or its nets open to repair")
         if len(masters) > 1:
             problems.append("lane buffers of more than one cell: " + ", ".join(f"{name} at {pins[0]}" for name, pins in masters.items()))
         self.report(not problems and lane_buffers, "ports/lanes", "; ".join(problems[:3]) or
                     f"{lane_buffers} lane ports buffered by {', '.join(masters)} in the strip, each in the row of its "
-                    "partition pin, fixed and kept from repair")
+                    "partition pin, fixed and kept from repair"
+                    + (f", {hold_buffers} hold buffers between them and the partitions' data pins" if hold_buffers else ""))
 
     def check_channels(self):
         # A channel is the space between two facing hard objects, or one and the core edge, where the

@@ -5,7 +5,8 @@ what each buffer was inserted for.
     scripts/hold_buffers.py frl_lane [--odb PATH] [--partition DIR] [--edit SCRIPT]
 
 OpenROAD's hold repair names each buffer it inserts hold<N>, in the flow and in the ECO alike,
-and no other step uses that name. Cell area leaves out macros, taps, fill and decap cells.
+and the ECO names the buffer that it puts ahead of an endpoint left short hold_mend_<N>. No
+other step uses those names. Cell area leaves out macros, taps, fill and decap cells.
 
 The cause of a buffer is read from the timing graph with the level's functional constraints and
 the FF libraries: the clocks of the data through it, the start points of its fan-in and the end
@@ -29,7 +30,7 @@ except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-exit", "-no_splash", "-no_init", __file__] + sys.argv[1:])
 
 BUDGET_PCT = {"frl_lane": 8.0, "frlrx": 10.0}
-HOLD_BUFFER = re.compile(r"^hold\d+$")
+HOLD_BUFFER = re.compile(r"^hold(\d+$|_mend_\d)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 # the FF libraries as the platform lists them, for every Vt that the flow uses

@@ -1,8 +1,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 
-# One mode and one corner a session, as sign-off times them. With several corners loaded,
-# OpenSTA gave the divided cfg_clk the slow corner's latency up to its divider at the fast
-# corner too, and the top's cfg_clk to core_clk hops read 36 ps better at FF than sign-off.
+# One mode and one corner a session, as sign-off times them. With several corners loaded, the
+# divided cfg_clk mixes the corners' latencies, and the top's hop from u_axi to u_bridge read
+# -42.8 ps at FF where sign-off reads -40.0 ps (run 019). One corner reads it as sign-off does.
 set corner $::env(CORNERS)
 if { [llength $corner] != 1 } {
   utl::error FLW 960 "an ECO session loads exactly one corner, not '$corner'"
@@ -62,6 +62,10 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 read_db $input
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
+# The platform bars every xp cell, the HB delay cells among them. At FF, HB4xp67 gives about
+# twice a BUFx2's delay for its area, so hold repair is let take them to stay within the
+# hold-buffer share of cell area.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set block [ord::get_db_block]
 
 # port nets released for hold repair
@@ -81,12 +85,100 @@ if { [info exists ::env(ECO_RELEASE_PORTS)] } {
       continue
     }
     foreach iterm [[$bterm getNet] getITerms] {
-      set output [[$iterm getInst] findITerm Y]
-      if { $output != "NULL" && [$output getNet] != "NULL" } {
-        [$output getNet] setDoNotTouch 0
+      set driver [[$iterm getInst] findITerm Y]
+      if { $driver != "NULL" && [$driver getNet] != "NULL" } {
+        [$driver getNet] setDoNotTouch 0
       }
     }
   }
+}
+
+# nets that an earlier attempt of this session named
+# The router cannot be run twice in one session, so an attempt that fails writes down the nets
+# in its way, and the second attempt of the session reads them.
+set blocked_file $::env(OBJECTS_DIR)/${session}_blocked.txt
+set second_attempt [file exists $blocked_file]
+if { $second_attempt } {
+  set channel [open $blocked_file]
+  foreach name [split [read -nonewline $channel] \n] {
+    set blocked($name) 1
+  }
+  close $channel
+}
+
+proc write_blocked { names } {
+  set channel [open $::blocked_file w]
+  puts -nonewline $channel [join [lsort -unique $names] \n]
+  close $channel
+}
+
+proc unreached_pins { route_log } {
+  set pins {}
+  foreach { line pin } [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# last route
+# The router checks no corner spacing between its own wires and special wiring, so the
+# sessions' routes leave such markers against held wires (159 on the partition, found by
+# sign-off's routing check). One plain route of the whole block at the end repairs them. Every
+# net then has wires, so its first three passes only find the markers.
+# A pin left without access (DRT-1231) stops the router, which cannot run twice in a session.
+# The nets on that pin's cell and on the cells within a micron of it are written down, and the
+# second attempt takes their wires off before it routes.
+if { $mode eq "route" } {
+  foreach name [array names blocked] {
+    set net [$block findNet $name]
+    if { $net != "NULL" && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+  set route_args [list -output_drc $::env(REPORTS_DIR)/${session}_drc.rpt -verbose 1]
+  if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  set route_log ""
+  if { [catch { tee -variable route_log [list detailed_route {*}$route_args] } message] } {
+    set names {}
+    set reach [$block micronsToDbu 1.0]
+    foreach pin [unreached_pins $route_log] {
+      set term [$block findITerm $pin]
+      if { $term == "NULL" } {
+        continue
+      }
+      set cell [[$term getInst] getBBox]
+      foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if { [$box xMax] < [$cell xMin] - $reach || [$box xMin] > [$cell xMax] + $reach
+             || [$box yMax] < [$cell yMin] - $reach || [$box yMin] > [$cell yMax] + $reach } {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          if { [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
+            lappend names [[$iterm getNet] getName]
+          }
+        }
+      }
+    }
+    if { !$second_attempt && [llength $names] } {
+      write_blocked $names
+    }
+    utl::error FLW 962 "last route stopped: $message"
+  }
+  set markers [lindex [regexp -all -inline {Number of violations = (\d+)} $route_log] end]
+  if { $markers ne "" && $markers > 0 } {
+    utl::warn FLW 966 "last route: $markers router markers at the end"
+  } else {
+    utl::info FLW 963 "last route: no router marker at the end"
+  }
+  write_db $output
+  utl::info FLW 955 [format "last route took %.1f min" [expr { ([clock seconds] - $started) / 60.0 }]]
+  exit
 }
 
 # parasitics, then constraints
@@ -143,9 +235,11 @@ proc bare_scan_ports { block } {
 lassign [report_misses before] setup_failing hold_failing electrical
 set bare_ports [bare_scan_ports $block]
 if { $setup_failing + $hold_failing + $electrical + [llength $bare_ports] == 0 } {
+  # the copy takes the time of its writing, so that a stopped ECO does not run this session again
   utl::info FLW 953 "no miss in $mode at $corner, the database is passed on unchanged"
   file copy -force $input $output
   file copy -force [file rootname $input].spef [file rootname $output].spef
+  file mtime $output [clock seconds]
   exit
 }
 
@@ -299,6 +393,7 @@ if { !$changed && ![llength $touched] } {
   utl::warn FLW 957 "$mode $corner: the repair changed nothing, the database is passed on unchanged"
   file copy -force $input $output
   file copy -force [file rootname $input].spef [file rootname $output].spef
+  file mtime $output [clock seconds]
   exit
 }
 foreach net $touched {
@@ -400,16 +495,6 @@ proc release_net { net } {
 }
 
 # A net that an earlier attempt of this session named is routed again instead of held.
-set blocked_file $::env(OBJECTS_DIR)/${session}_blocked.txt
-set second_attempt [file exists $blocked_file]
-if { $second_attempt } {
-  set channel [open $blocked_file]
-  foreach name [split [read $channel] \n] {
-    set blocked($name) 1
-  }
-  close $channel
-}
-
 set def_file $::env(OBJECTS_DIR)/${session}_held.def
 write_def $def_file
 set patches [read_patches $def_file]
@@ -473,7 +558,7 @@ if { $markers eq "" } {
 
 set names {}
 if { $failed } {
-  foreach { line pin } [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+  foreach pin [unreached_pins $route_log] {
     set term [$block findITerm $pin]
     if { $term == "NULL" } {
       lappend names [[[$block findBTerm $pin] getNet] getName]
@@ -497,11 +582,9 @@ if { $failed } {
   }
 }
 if { ($failed || $markers > 0) && !$second_attempt } {
-  set channel [open $blocked_file w]
-  puts -nonewline $channel [join [lsort -unique $names] \n]
-  close $channel
-  utl::error FLW 962 "$mode $corner: $markers markers after four iterations,\
-    [llength [lsort -unique $names]] of their nets held, the next attempt routes those too"
+  write_blocked $names
+  set count [llength [lsort -unique $names]]
+  utl::error FLW 962 "$mode $corner: $markers markers after four iterations, $count held nets in the way"
 }
 if { $failed } {
   utl::error FLW 962 "$mode $corner: detailed route stopped: $message"

@@ -43,6 +43,9 @@ proc buffer_port { bterm master x y orient } {
   $buffer setOrient $orient
   $buffer setLocation $x $y
   $buffer setPlacementStatus FIRM
+  # global_connect passes over a cell kept from repair
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
   $buffer setDoNotTouch 1
   return $buffer
 }

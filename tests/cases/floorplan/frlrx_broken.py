@@ -3,7 +3,8 @@
 # moved 2 um east so that its strip is 14 um wide, one lane pin moved off its partition pin's track,
 # a cell inside an SRAM's halo, the taps taken out of one strip row, a lockup latch bypassed, the tap
 # taken out of one row of the port buffer strip, one lane buffer moved a row off its partition pin,
-# rx_clk4's buffer made a stronger cell than its rx_data buffers, and scan_out[5]'s buffer bypassed.
+# rx_clk4's buffer made a stronger cell than its rx_data buffers, scan_out[5]'s buffer bypassed, and
+# a hold buffer put in front of lane 6's rx_clk pin, which only data pins may take.
 
 def ram(port, bank):
     return next(inst for inst in block.getInsts()
@@ -77,3 +78,17 @@ odb.dbInst.destroy(bypassed)
 port.disconnect()
 port.connect(chain_end)
 odb.dbNet.destroy(port_net)
+
+lane = block.findInst("u_lane6")
+clock_pin = lane.findITerm("rx_clk")
+clock_net = clock_pin.getNet()
+clock_net.setDoNotTouch(False)
+delay = odb.dbInst.create(block, db.findMaster("HB4xp67_ASAP7_75t_R"), "hold_mend_90")
+delayed = odb.dbNet.create(block, "hold_mend_90_net")
+clock_pin.disconnect()
+delay.findITerm("A").connect(clock_net)
+delay.findITerm("Y").connect(delayed)
+clock_pin.connect(delayed)
+box = lane.getBBox()
+delay.setLocation(box.xMin() - 1000, box.yMin())
+delay.setPlacementStatus("PLACED")
