@@ -79,6 +79,7 @@
       "rtl/top/timing_gen.sv",
       "rtl/top/video_unpack.sv",
       "rtl/top/frlrx.sv",
+      "tb/latency_lane.sv",
       "tb/frlrx_tb.sv"
     ],
     "inc": [],
@@ -96,7 +97,8 @@
       "+test=offsets_low",
       "+test=offsets_high",
       "+test=skew",
-      "+test=faults"
+      "+test=faults",
+      "+test=latency"
     ],
     "timescale": "1ns/1ps"
   },

@@ -169,6 +169,7 @@
   "bench": {
     "top": "frlrx_tb",
     "files": [
+      "tb/latency_lane.sv",
       "tb/frlrx_tb.sv"
     ],
     "inc": [],
@@ -185,7 +186,8 @@
       "+test=offsets_low",
       "+test=offsets_high",
       "+test=skew",
-      "+test=faults"
+      "+test=faults",
+      "+test=latency"
     ],
     "timescale": "1ns/1ps"
   },

@@ -458,7 +458,9 @@ A lane in RUN sends one ``lane_credit`` pulse for each readable word, the
 head SSB word included, at most one per cycle. The top raises ``lane_read``
 only while it holds a credit for each lane of the port, and not on two
 consecutive cycles. A ``lane_read`` without a credit is a protocol error of
-the top, and the lane's behaviour is then undefined.
+the top, and the lane's behaviour is then undefined. The lane takes
+``lane_read`` into its input register and issues the elastic buffer read in
+the next cycle, so the word requested in cycle t is read in cycle t + 2.
 
 The top raises ``lane_ssb`` within eight cycles after the marker slot word
 leaves the lanes. The lane sets its descrambler to the seed before the next

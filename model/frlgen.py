@@ -65,6 +65,11 @@ VIOLATIONS = [
     (3, 6, 3, 21, 1, 0b11),
 ]
 
+# two errors in every code word of every lane, in the first symbol and in one of the last eight
+CORRECTED_SUPERBLOCKS = (1, 3, 4)
+# four errors in the parity symbols of every code word of every lane
+END_ERROR_SUPERBLOCKS = (2,)
+
 # bad packet types: (super-block, port, data word, first character)
 BAD_PACKETS = [
     (1, 0, 270, 0xF00D),
@@ -73,11 +78,13 @@ BAD_PACKETS = [
 
 CASES = {
     "workload": dict(seed=11, head_offset=300, rb_start=224, kinds=[SR, SSB, SR, SSB, SR, SSB], heads=[0, 1, 2, 3, 4, 1],
-                     before=5, loop=2, ltp_errors=[(3, 10, 0x24)], errors=False),
+                     before=5, loop=2, ltp_errors=[(3, 10, 0x24)], errors=False, latency=False),
     "errors": dict(seed=22, head_offset=300, rb_start=224, kinds=[SSB, SR, SSB, SR, SSB, SR], heads=[0, 1, 2, 3, 4, 3],
-                   before=5, loop=4, ltp_errors=[], errors=True),
+                   before=5, loop=4, ltp_errors=[], errors=True, latency=False),
     "sweep": dict(seed=33, head_offset=0, rb_start=128, kinds=[SSB, SSB], heads=[0, 1],
-                  before=1, loop=0, ltp_errors=[], errors=False),
+                  before=1, loop=0, ltp_errors=[], errors=False, latency=False),
+    "latency": dict(seed=44, head_offset=300, rb_start=224, kinds=[SSB, SR, SSB, SR, SSB, SR], heads=[0, 1, 2, 3, 4, 3],
+                    before=5, loop=4, ltp_errors=[], errors=False, latency=True),
 }
 
 
@@ -300,6 +307,23 @@ def lane_streams(case, port_words):
         for sb, bad_port, position, first in BAD_PACKETS:
             log.append("super-block %d port %d data word %d: packet type %X"
                        % (sb, bad_port, position, first >> 12))
+    if case["latency"]:
+        parity = list(range(rs.K, rs.N))
+        for lane in range(LANES):
+            for sb in sorted(CORRECTED_SUPERBLOCKS + END_ERROR_SUPERBLOCKS):
+                for block in range(link.BLOCKS_PER_SUPERBLOCK):
+                    for code_word in range(4):
+                        if sb in END_ERROR_SUPERBLOCKS:
+                            pattern, reason = uncorrectable_pattern("four", parity, generator)
+                            verdict = "uncorrectable (%s)" % reason
+                        else:
+                            last = generator.randrange(rs.N - 8, rs.N)
+                            pattern = {0: generator.randrange(1, 256), last: generator.randrange(1, 256)}
+                            verdict = "correctable"
+                        for position, value in pattern.items():
+                            flip(lane, sb, block, position, code_word, value)
+                        log.append("super-block %d lane %d block %d code word %d: %s, %s"
+                                   % (sb, lane, block, code_word, pattern_text(pattern), verdict))
     return streams, log
 
 

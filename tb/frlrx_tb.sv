@@ -168,6 +168,51 @@ module frlrx_tb;
     .scan_out       (scan_out)
   );
 
+  // lane copies at their own pins, which measure the correction latency in the latency run. Their
+  // clocks stop after 300 ns in other runs, once sign-off's clock probes have seen them run.
+  logic latency_on = 1'b1;
+  logic latency_core_rst = 1'b1;
+  logic [PORTS-1:0] link_seen = '0;
+  int latency_delay = 0;
+  int latency_worst [LANES];
+  int latency_blocks [LANES];
+  int latency_start_blocks [LANES];
+  int latency_start_worst [LANES];
+  int latency_flagged_blocks [LANES];
+  int latency_flagged_worst [LANES];
+  int latency_corrected_blocks [LANES];
+  int latency_corrected_worst [LANES];
+  int latency_register_checks [LANES];
+  int latency_failures [LANES];
+
+  always @(posedge core_clk) begin
+    latency_core_rst <= !core_rst_n;
+    link_seen <= link_seen | status_link_up;
+  end
+
+  for (genvar n = 0; n < LANES; n++) begin : g_latency
+    latency_lane #(.LANE(n)) u_latency (
+      .core_clk         (core_clk && latency_on),
+      .core_rst         (latency_core_rst),
+      .rx_clk           (rx_clk[n] && latency_on),
+      .rx_rst_n         (rx_rst_n[n]),
+      .rx_data          (rx_data[n]),
+      .scan_clk         (scan_clk),
+      .restart          (link_seen[n / 4] && !status_link_up[n / 4]),
+      .probe_delay      (latency_delay),
+      .worst            (latency_worst[n]),
+      .blocks           (latency_blocks[n]),
+      .start_blocks     (latency_start_blocks[n]),
+      .start_worst      (latency_start_worst[n]),
+      .flagged_blocks   (latency_flagged_blocks[n]),
+      .flagged_worst    (latency_flagged_worst[n]),
+      .corrected_blocks (latency_corrected_blocks[n]),
+      .corrected_worst  (latency_corrected_worst[n]),
+      .register_checks  (latency_register_checks[n]),
+      .failures         (latency_failures[n])
+    );
+  end
+
   // run settings
   string test_name = "workload";
   string case_name = "workload";
@@ -216,7 +261,6 @@ module frlrx_tb;
   logic [31:0] wanted_gain [PORTS];
   int target [PORTS];
 
-  int latency_figure = 0;
   logic [11:0] unmapped [9] = '{12'h00C, 12'h0FC, 12'h14C, 12'h24C, 12'h300, 12'h7FC, 12'h824, 12'h8FC, 12'hFFC};
   logic [7:0] lane_unmapped [7] = '{8'h24, 8'h40, 8'h80, 8'h84, 8'h9C, 8'hA0, 8'hFC};
 
@@ -228,6 +272,9 @@ module frlrx_tb;
   endtask
 
   task automatic finish_run();
+    for (int n = 0; n < LANES; n++) begin
+      errors += latency_failures[n];
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1414,9 +1461,11 @@ module frlrx_tb;
     if (lock_losses_max >= 0) begin
       check_range(lane_reg(n, LOCK_LOSSES), 0, lock_losses_max, $sformatf("lane %0d LOCK_LOSSES", n), value);
     end
-    check_range(lane_reg(n, LATENCY_MAX), 1, 15, $sformatf("lane %0d LATENCY_MAX", n), value);
-    if (value + 1 > latency_figure) begin
-      latency_figure = value + 1;
+    if (latency_worst[n] > 0) begin
+      check_read(lane_reg(n, LATENCY_MAX), 32'(latency_worst[n] - 1),
+                 $sformatf("lane %0d LATENCY_MAX against a measured latency of %0d cycles", n, latency_worst[n]));
+    end else begin
+      check_range(lane_reg(n, LATENCY_MAX), 1, 15, $sformatf("lane %0d LATENCY_MAX", n), value);
     end
     check_read(lane_reg(n, LANE_SCRATCH), 32'h0, $sformatf("lane %0d SCRATCH", n));
   endtask
@@ -1466,8 +1515,52 @@ module frlrx_tb;
   // figures
 
   task automatic print_latency();
-    if (latency_figure > 0) begin
-      $display("FIGURE rs_latency_cycles %0d", latency_figure);
+    int worst = 0;
+    int blocks = 0;
+    int start_blocks = 0;
+    int start_worst = 0;
+    int flagged_blocks = 0;
+    int flagged_worst = 0;
+    int corrected_blocks = 0;
+    int corrected_worst = 0;
+    int register_checks = 0;
+    for (int n = 0; n < LANES; n++) begin
+      if (latency_blocks[n] == 0) begin
+        fail($sformatf("latency lane %0d: no block was measured", n));
+      end
+      if (latency_start_blocks[n] < 2) begin
+        fail($sformatf("latency lane %0d: %0d first blocks after a start, expected 2", n, latency_start_blocks[n]));
+      end
+      if (latency_flagged_blocks[n] < 4) begin
+        fail($sformatf("latency lane %0d: %0d blocks with four errors at the end, expected 4", n,
+                       latency_flagged_blocks[n]));
+      end
+      if (latency_corrected_blocks[n] < 8) begin
+        fail($sformatf("latency lane %0d: %0d blocks with corrections, expected 8", n, latency_corrected_blocks[n]));
+      end
+      if (latency_register_checks[n] == 0) begin
+        fail($sformatf("latency lane %0d: LATENCY_MAX never checked", n));
+      end
+      worst = worst > latency_worst[n] ? worst : latency_worst[n];
+      start_worst = start_worst > latency_start_worst[n] ? start_worst : latency_start_worst[n];
+      flagged_worst = flagged_worst > latency_flagged_worst[n] ? flagged_worst : latency_flagged_worst[n];
+      corrected_worst = corrected_worst > latency_corrected_worst[n] ? corrected_worst : latency_corrected_worst[n];
+      blocks += latency_blocks[n];
+      start_blocks += latency_start_blocks[n];
+      flagged_blocks += latency_flagged_blocks[n];
+      corrected_blocks += latency_corrected_blocks[n];
+      register_checks += latency_register_checks[n];
+    end
+    $display("correction latency: %0d blocks (%0d code words) on %0d lanes, at most %0d cycles", blocks, 4 * blocks,
+             LANES, worst);
+    $display("correction latency: %0d first blocks after a start, at most %0d cycles", start_blocks, start_worst);
+    $display("correction latency: %0d blocks with corrections, at most %0d cycles", corrected_blocks,
+             corrected_worst);
+    $display("correction latency: %0d blocks with four errors at the end, at most %0d cycles", flagged_blocks,
+             flagged_worst);
+    $display("correction latency: LATENCY_MAX compared with the measurement %0d times", register_checks);
+    if (blocks > 0) begin
+      $display("FIGURE rs_latency_cycles %0d", worst);
     end
   endtask
 
@@ -1557,7 +1650,6 @@ module frlrx_tb;
     end
     axi_read(REG_ID, value);
     print_rates();
-    print_latency();
   endtask
 
   task automatic run_errors();
@@ -1590,7 +1682,6 @@ module frlrx_tb;
     for (int n = 0; n < LANES; n++) begin
       check_lane_registers(n, lane_offset[n], 1'b1, first[n / 4], 0, 1'b1);
     end
-    print_latency();
   endtask
 
   // core reset in mid-traffic, with an AXI request in the first cfg_clk cycle after release
@@ -2117,6 +2208,61 @@ module frlrx_tb;
     for (int n = 0; n < LANES; n++) begin
       check_lane_registers(n, lane_offset[n], 1'b1, first[n / 4], 0, 1'b1);
     end
+  endtask
+
+  // Corrected code words back to back in all four interleaves, four errors in the last symbols of
+  // every code word, and the first block after a restart. Lanes 1 and 6 each miss two marker slots in
+  // a row, which restarts both ports, and the lane copies restart with them.
+  task automatic run_latency();
+    realtime limit;
+    int q;
+    bring_up(2'b11);
+    fork
+      wait_start(0, 0, 0, "SSB at position 0");
+      wait_start(1, 0, 0, "SSB at position 0");
+    join
+    limit = $realtime + 30000.0;
+    wait_frame_good(0, 4, limit);
+    wait_frame_good(1, 4, limit);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int position = 0; position <= 4; position++) begin
+        if (!good_position[p][position]) begin
+          fail($sformatf("port %0d frame of position %0d not shown as expected", p, position));
+        end
+      end
+    end
+
+    q = port_fed_position(0) < port_fed_position(1) ? port_fed_position(0) : port_fed_position(1);
+    flip_position[1] = q + 1;
+    flip_position[6] = q + 1;
+    flip_mask[1] = 36'h0_0010_0000;
+    flip_mask[6] = 36'h0_0000_4000;
+    wait_word(0, q + 1, 10);
+    wait_word(1, q + 1, 10);
+    flip_position[1] = q + 2;
+    flip_position[6] = q + 2;
+    tolerant = '{2, 2};
+    expected_link = '{ANY, ANY};
+    expected_lane = '{default: ANY};
+    limit = $realtime + 8000.0;
+    wait_stop(0, limit);
+    wait_stop(1, limit);
+    tolerant = '{1, 1};
+    fork
+      wait_start(0, q + 3, q + 4, "after lane 1 missed two markers");
+      wait_start(1, q + 3, q + 4, "after lane 6 missed two markers");
+    join
+    limit = $realtime + 12000.0;
+    wait_frame_good(0, start_position(0), limit);
+    wait_frame_good(1, start_position(1), limit);
+    tolerant = '{0, 0};
+
+    for (int p = 0; p < PORTS; p++) begin
+      check_port_registers(p, 1, 1, 2, 2, 0, 1'b0);
+    end
+    for (int n = 0; n < LANES; n++) begin
+      check_lane_registers(n, lane_offset[n], 1'b1, 0, 0, 1'b0);
+    end
     print_latency();
   endtask
 
@@ -2339,6 +2485,9 @@ module frlrx_tb;
     if ($value$plusargs("period_ns=%f", period)) begin
       core_period = period;
     end
+    // delays the lane copies' east-edge probe, to see the latency checks fail
+    if ($value$plusargs("latency_delay=%d", latency_delay)) begin
+    end
     $timeformat(-9, 3, " ns", 12);
     set_defaults();
     case (test_name)
@@ -2390,6 +2539,14 @@ module frlrx_tb;
         damage_first = 1;
         damage_last = 9;
       end
+      "latency": begin
+        case_name = "latency";
+        for (int n = 0; n < LANES; n++) begin
+          lane_ppm[n] = 266.0;
+          lane_phase[n] = 0.43 * n;
+          lane_skew[n] = 3 * (n % 4);
+        end
+      end
       default: begin
         fail({"unknown test ", test_name});
         finish_run();
@@ -2412,6 +2569,7 @@ module frlrx_tb;
       "offsets_high": run_offsets(18, 18);
       "skew": run_skew();
       "faults": run_faults();
+      "latency": run_latency();
       default: ;
     endcase
 
@@ -2427,6 +2585,14 @@ module frlrx_tb;
                shown, underflows_seen[p], fsyn_updates[p]);
     end
     finish_run();
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name != "latency") begin
+      #300.0;
+      latency_on = 1'b0;
+    end
   end
 
   // watchdog

@@ -33,6 +33,7 @@ passes 256.
 | workload | SR, SSB, SR, SSB, SR, SSB | from data word 300, start at 224 entries | clean video, one LTP error on lane 3 |
 | errors | SSB, SR, SSB, SR, SSB, SR | from data word 300, start at 224 entries | correctable patterns in every code word of every lane, uncorrectable patterns, code violations, two bad packet types, and two LINE packets lost in flagged blocks (the last line of port 0's frame of super-block 1 and line 2 of port 1's frame of super-block 3) |
 | sweep | SSB, SSB | from data word 0, start at 128 entries | clean video, every marker an SSB |
+| latency | SSB, SR, SSB, SR, SSB, SR | from data word 300, start at 224 entries | two symbol errors in every code word of every lane in super-blocks 1, 3 and 4 (the first symbol and one of the last eight), four in the parity symbols of every code word in super-block 2 |
 
 A frame is 22 active of 26 pixel clocks per line and 32 active of 35 lines,
 so one frame takes 3,063.97 ns at 297 MHz against 3,063 ns for a
@@ -48,11 +49,12 @@ Each run is selected with `+test=NAME`, and `+period_ns` sets the core clock per
 | errors | errors | 1 and 2 symbol errors in data and parity, 3 and 4 errors near the start of code words and the syndromes (0,1,1,1) and (1,0,0,0), with the pixels of flagged blocks as received, exact RS and packet counters, the underflow at each line whose LINE packet was lost, and the next frame shown whole after each |
 | reset_core | sweep | core reset in mid-traffic, outputs during reset, an AXI request in the first cycle after release, reset values, recovery, then capture mode and recovery after a second core reset |
 | reset_rx_pix | sweep | rx reset of lane 2, then pixel reset of port 1, each alone in mid-traffic |
-| registers | sweep | reset values, byte strobes, field widths, read-only and unmapped addresses, unmapped lane offsets 0x24 to 0xFC on lanes 0 and 6, lane registers, write and read in one cycle, read-clear counters (`LATENCY_MAX` cleared between two blocks must read 0), a disable |
+| registers | sweep | reset values, byte strobes, field widths, read-only and unmapped addresses, unmapped lane offsets 0x24 to 0xFC on lanes 0 and 6, lane registers, write and read in one cycle, counters cleared by a write (`LATENCY_MAX` cleared between two blocks must read 0), a disable |
 | offsets_low | sweep | bit offsets 0 to 35 on every lane, first half of the trials, with lanes 3 and 7 held in rx reset until their first LTP word |
 | offsets_high | sweep | second half of the offset trials |
 | skew | workload | lanes at +-300 ppm, swept phases and up to 36 words of skew, nine frames without a restart or a missed marker, and lane 0 damaged in super-blocks 1 to 9 |
 | faults | sweep | lanes 2 and 5 noisy until after the first super-block (late lock), the elastic buffer's capacity on the six unread lanes, a dropped rx word on lane 1, two rejected SSB slots on port 1 |
+| latency | latency | the correction latency of every block on every lane, with corrected code words back to back in all four interleaves, code words with four errors at their end, and a restart of both ports (lanes 1 and 6 each miss two marker slots in a row) whose first block has a correction in every code word |
 
 Some checks rest on stimulus that the bench applies itself:
 
@@ -68,12 +70,84 @@ words it missed, so it stays in step with the other lanes of its port. A
 control header is never put on a character whose low byte is 8'hFF, which
 would make it an LTP character.
 
-The three figures come from the workload run. `lane_gbps` is the rate of the
-slowest lane over the longest run of super-blocks whose frames were all
-shown correctly on both ports. `port_mpixel_s` is four pixels per pixel
-clock over the longest run of whole lines without an error or an underflow,
-for the slower port. `rs_latency_cycles` is the largest `LATENCY_MAX` of
-the eight lanes plus one.
+`lane_gbps` and `port_mpixel_s` come from the workload run. `lane_gbps` is
+the rate of the slowest lane over the longest run of super-blocks whose
+frames were all shown correctly on both ports. `port_mpixel_s` is four
+pixels per pixel clock over the longest run of whole lines without an error
+or an underflow, for the slower port. `rs_latency_cycles` comes from the
+latency run and is described below.
+
+## Correction latency
+
+The elastic buffer's read port is inside the partition, and no bench may
+reach inside the design under test. The partition's pins carry the
+request for that read instead. A lane takes `lane_read` into its input
+register and issues the read one cycle later, so the read of the word
+requested in cycle t is issued in cycle t + 2. The correction latency of a
+block is therefore measured at the pins as the cycle in which its word 0
+is on `lane_data` with `lane_valid`, less the cycle of the `lane_read` for
+its word 254, less two. Every word holds one symbol of each of the four
+code words, so word 254 ends and word 0 starts all four, and each block
+counts as four code words.
+
+`tb/latency_lane.sv` holds one `frl_lane` driven only at its pins. The bench
+places eight of them beside the design under test, and copy n takes the
+same `rx_clkN`, `rx_rst_nN` and `rx_dataN` as lane n. Each copy reads as a
+port does (a credit per word, reads at least two cycles apart, a
+`lane_ssb` answer to each SSB slot), starts when its lane is up and
+restarts when its port's `status_link_up` falls. Reads after a start are
+counted from the SSB slot, so word 254 of block b of a super-block is read
+number 255 (b + 1) within it. The copies run for the whole latency run. In
+the other runs their clocks stop after 300 ns, once the bench's clock
+probes have seen them. On a netlist the copies are netlists too, since
+they are instances of `frl_lane`.
+
+| Check | Fails when |
+|---|---|
+| bound | a block's latency is above 16 cycles |
+| framing | a block's first word leaves before its word 254 is read or in another block's place, or a marker slot follows other than 1,004 data words |
+| copy's `LATENCY_MAX` | after each marker slot, the register differs from the largest latency measured since it was last cleared, less one. It is then cleared. No block starts to leave within some hundred cycles of a marker slot, so no block can fall on either side of the read. |
+| lanes' `LATENCY_MAX` | in the latency run, lane n of the design under test reads other than copy n's largest latency less one. Other runs check only the range 1 to 15. |
+| coverage | a copy measured fewer than two first blocks after a start, four blocks with four errors at the end, eight blocks with corrections, or no `LATENCY_MAX` comparison |
+
+A block counts as corrected when the copy's `CORRECTED_SYMBOLS`, read and
+cleared with `LATENCY_MAX`, is non-zero. On the RTL the latency run gives:
+
+| Blocks | Count (8 lanes) | Latency (cycles) |
+|---|---|---|
+| all | 296 (1,184 code words) | 12 |
+| first after a start | 16 | 12 |
+| with corrections | 160 | 12 |
+| with four errors at the end | 32 | 12 |
+
+`LATENCY_MAX` was compared 72 times on the copies and read 11 (12 cycles
+less one) on every lane of the design under test.
+
+`+latency_delay=N` delays the copies' sampling of the east edge by N
+cycles, which stands for a late probe. With the bench built as below and
+N = 5, every block breaks the bound and every register comparison fails:
+
+    build/tb/obj/Vfrlrx_tb +test=latency +period_ns=1.0 +latency_delay=5
+
+     2278.000 ns MISMATCH latency lane 0: super-block 0 block 0: correction latency 17 cycles, above the bound of 16
+    33162.500 ns MISMATCH lane 6 LATENCY_MAX against a measured latency of 17 cycles (0xe20) read 0x0000000b, expected 0x00000010
+    376 checks failed
+    BENCH FAIL
+
+With N = 1 the bound holds and only the register comparisons fail (80 of
+them, 72 on the copies and 8 on the lanes):
+
+     4823.500 ns MISMATCH latency lane 0: LATENCY_MAX read 11, expected 12 from a measured latency of 13 cycles
+
+Sign-off's gate-level simulation takes the level's netlist for every
+instance of `frl_lane`, the copies included, so at the partition's level
+both ends of the measurement are netlist pins. On the partition's
+synthesized netlist and routed ECO database, as `signoff/frl_lane.toml`
+names them, the latency run alone (sign-off's gatesim check on a copy of
+the configuration that lists only this run) passes from three random
+starts and from all ones and measures 12 cycles in every block, with the
+same counts as on the RTL. The top stands its partitions as RTL, so its
+gate-level runs measure RTL lanes.
 
 ## Running
 
