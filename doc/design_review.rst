@@ -6,7 +6,7 @@ The architecture was reviewed twice before design work, and once more after
 the first full pass to GDS. Each finding was shown with a failing case, and
 the specification carries every fix. The first review gave DR1 to DR11, the
 second R2-1 to R2-5, and the review of the changes after the first full pass
-DR12 to DR15. Rows I-1 to I-8 are faults found later by synthesis, the
+DR12 to DR15. Rows I-1 to I-10 are faults found later by synthesis, the
 floorplan, the flow, the testbench and sign-off, kept in the same form.
 
 A status of "passes" for a testbench run means that the run passes on RTL at
@@ -322,7 +322,34 @@ Findings
      - fails on the routed top (run 016). Run 022 buffers all 759 ports at
        the top (floorplan check on the routed database); the lane input hold
        at FF moved from +22.3 to +21.4 ps with the buffers (placement
-       estimate); sign-off's electrical and port checks not yet run on it
+       estimate). On the top after its ECO (run 024) sign-off's electrical
+       check passes, and its slack check passes in both modes at every corner
+   * - I-9
+     - The 304 lane port buffers of the strip have their supply pins on no
+       net, because ``global_connect`` passes over cells kept from repair.
+       Sign-off's grid check fails on them.
+     - high
+     - The floorplan script joins each buffer's supply pins as it places
+       it, and the top's ECO joins any supply pin left on no net before its
+       final report.
+     - sign-off's grid check on the routed top
+     - fails on runs 022 and 024 as built; passes on run 024's database
+       once joined
+   * - I-10
+     - In ``shift`` the top delivers a partition's ``scan_clk`` and
+       ``core_clk`` pins at different times, while the partition was signed
+       off with both on one edge, so its hops between its rx and core trees
+       lose hold. Only flat timing sees it, since the partition's view
+       hides the trees.
+     - high
+     - Align each partition's ``scan_clk`` pin with its ``core_clk`` pin in
+       ``shift`` at the top, or sign the partition off against the skew
+       that the top gives.
+     - flat timing in ``shift``
+     - fails on run 024: -80.5 / -98.0 / -108.0 ps at SS / TT / FF inside
+       ``u_lane4`` (-239.5 ps inside ``u_lane7`` on run 016). At SS in
+       ``shift`` the eight ``scan_clk`` pins arrive at 281.4 to 384.7 ps and
+       the ``core_clk`` pins at 331.2 to 333.2 ps (``u_lane4`` 51.9 ps apart)
 
 Tests and runs
 ==============
@@ -465,7 +492,7 @@ fixed. Each is stated in the specification where it concerns behaviour.
    * - The partition's skew met its 60 ps share by 0.1 ps at SS (run 013)
        with no change to its tree since run 009, so a rebuild could lose it.
      - the tree stage now balances each clock gate's registers against the
-       free ones: 46.5 ps at SS on the routed partition of run 021
+       free ones: 46.6 ps at SS on the partition signed off in run 023
    * - The offset field of ``LANE_STATUS`` changes on the same ``rx_clk``
        edge as the lane goes down, and its synchronizer is one register
        shorter than the status path, so after a loss of lock it can hold the
@@ -476,6 +503,16 @@ fixed. Each is stated in the specification where it concerns behaviour.
        hunts) does not cover this capture.
      - open; the interface states that the held value need not be the
        lock offset
+   * - The testbench measures the correction latency on copies of the lane
+       placed beside the design under test, since sign-off's design check
+       fails a bench that probes inside the design. The start point is the
+       copy's ``lane_read`` pin plus the two cycles that the interface
+       states, not the SRAM's read port, and a copy restarts a few cycles
+       after its port does. The real lanes are held to the measurement only
+       through their ``LATENCY_MAX``, compared exactly in the ``latency``
+       run.
+     - open; a lane that issued its read later than stated would read
+       longer, not shorter
 
 Mutant survivors
 ================

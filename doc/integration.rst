@@ -11,9 +11,9 @@ are on the south edge. The port list and register map are in the interface
 document, and the behaviour behind the ports in the specification.
 
 The design is not signed off. The partition has passed sign-off on its
-routed database after its ECO (run 013). The latest routed top (run 019) has
-had neither its ECO nor a sign-off run, and the last sign-off run of a
-routed top (run 016, before any ECO) failed on the items listed under known
+routed database after its ECO (run 023). The top after its ECO (run 024)
+passes sign-off's timing, electrical, logic and function checks but fails on
+corner-spacing markers and the slew of seven clock pins, listed under known
 limits below.
 
 Hand-off views
@@ -93,12 +93,13 @@ The platform has one extraction rule set for ASAP7, with one density
 model, so the three SPEF files of a level hold the same extraction. The
 corners share one interconnect, and only the cells vary with the corner.
 
-``make handoff`` was run on run 013's partition after its ECO and on run
-019's routed top, which has no ECO and was copied in as the top's ECO
-variant. From an empty ``build/handoff/`` it took 15 minutes on 2 threads
-of a shared machine: 2.4 minutes for the partition's views, 5.1 for the
-top's, 3.9 for the two modes' constraints and 3.5 for their read-back. With
-every view up to date it took 7 seconds, the manifest alone. Both modes'
+``make handoff`` was run on the final databases of runs 023 and 024, with
+the partition's views built first. It took 20 minutes on 4 threads beside
+the top's sign-off run. On run 013's partition and run 019's top, from an
+empty ``build/handoff/``, it had taken 15 minutes on 2 threads: 2.4 minutes
+for the partition's views, 5.1 for the top's, 3.9 for the two modes'
+constraints and 3.5 for their read-back. With every view up to date it
+takes a few seconds, the manifest alone. Both modes'
 constraints read back with the same worst slack and total negative slack
 at every corner, and the top's GDS holds the same ``frl_lane`` as the
 partition's. ``make handoff-broken`` failed the read-back on the hold
@@ -184,17 +185,18 @@ Clocks
 
 ``core_clk`` reaches the partitions over a balanced spine and the top's own
 registers over a tree that is delayed into the band of the partitions'
-leaves. Flat timing on sign-off's netlists and SPEF of run 016 measured
-546.0 ps of insertion from the pin to the latest ``core_clk`` leaf at SS
-(595 ps limit) and 90.3, 91.5 and 93.5 ps of skew through the hierarchy at
-SS, TT and FF (100 ps limit). Inside the partition the insertion is 335 ps
-at SS and the skew 59.9 ps (run 013).
+leaves. Flat timing on sign-off's netlists and SPEF of runs 023 and 024
+measured 545.9 ps of insertion from the pin to the latest ``core_clk`` leaf
+at SS (595 ps limit) and 74.8, 73.8 and 75.3 ps of skew through the
+hierarchy at SS, TT and FF (100 ps limit). Inside the partition the
+insertion is 312.2 ps at SS and the skew 46.6 ps (run 023).
 
 ``cfg_clk`` is made in the block by dividing ``core_clk`` by two, and rises
 with a ``core_clk`` rising edge. It runs while ``core_rst_n`` is asserted,
 and restarts low in the cycle after the release, so one of its low phases
-can last a core cycle longer. Its insertion was 427.2 ps at SS in run 016,
-against 420 ps.
+can last a core cycle longer. Its insertion is 385.9 ps at SS against
+420 ps, and its registers lead the top's ``core_clk`` registers by 134.1,
+94.0 and 67.8 ps at SS, TT and FF on the means (flat timing, run 024).
 
 Fabric side of the AXI4-Lite port
 ---------------------------------
@@ -437,7 +439,7 @@ The block has eight chains. Chain N runs through an eighth of the top's own
 scan flops, grouped by clock, then partition N's three core chains, a
 lockup latch on ``core_clk``, and partition N's rx chain to
 ``scan_out[N]``. Every hop between two clock trees has a ``DLLx1`` lockup
-latch. As stitched on the top of run 019 each chain holds 2,932 or 2,933
+latch. As stitched on the top of run 024 each chain holds 2,932 or 2,933
 flops and 3 to 5 lockup latches, 29 in all, and the partition's chains hold
 355 (rx), 569, 570 and 570 flops. Only shift is timed. No capture mode is
 defined.
@@ -506,10 +508,10 @@ buffer, the start points of its fan-in, the end points of its fan-out and
 the tree that each register hangs from. A buffer on paths of several causes
 is counted once, under the first of them in the table, and no buffer had
 more than one cause on these databases. The table comes from the script
-on the partition of run 021 after its ECO and the top of run 022 before its
-ECO. The top's ECO adds to its figure.
+on the signed-off partition of run 023 and the top of run 024, both after
+their ECOs.
 
-.. list-table:: Hold buffers by cause, partition after its ECO (run 021) and routed top before its ECO (run 022)
+.. list-table:: Hold buffers by cause, partition (run 023) and top (run 024), after their ECOs
    :header-rows: 1
    :widths: 40 16 14 16 14
 
@@ -521,58 +523,58 @@ ECO. The top's ECO adds to its figure.
    * - lane inputs into the elastic buffer
      - 360
      - 0.90%
-     - 0
-     - 0.00%
+     - 36
+     - 0.07%
    * - ``core_clk`` across the partition boundary
      - 221
      - 0.55%
      - 915
-     - 1.34%
+     - 1.31%
    * - ``cfg_clk`` / ``core_clk`` hops
      - 0
      - 0.00%
      - 925
-     - 1.35%
+     - 1.32%
    * - scan hops between trees in ``shift``
      - 10
      - 0.02%
      - 31
-     - 0.05%
+     - 0.04%
    * - others: scan inputs within one tree
      - 655
      - 1.63%
-     - 1,066
-     - 1.56%
+     - 1,104
+     - 1.60%
    * - others: data within one tree
      - 22
      - 0.05%
-     - 1,238
-     - 1.81%
+     - 1,338
+     - 1.97%
    * - others: SRAM inputs
      - 117
      - 0.29%
      - 609
-     - 0.89%
+     - 0.87%
    * - others: output ports
      - 0
      - 0.00%
-     - 416
-     - 0.61%
+     - 417
+     - 0.60%
    * - others: input ports
      - 3
      - 0.01%
-     - 264
-     - 0.39%
+     - 267
+     - 0.38%
    * - others: data between two trees
      - 62
      - 0.15%
-     - 92
-     - 0.13%
+     - 885
+     - 1.72%
    * - all
      - 1,450 (105.7 um2)
      - 3.62%
-     - 5,556 (405.0 um2)
-     - 8.11%
+     - 6,527 (504.1 um2)
+     - 9.90%
    * - budget
      -
      - 8%
@@ -582,28 +584,31 @@ ECO. The top's ECO adds to its figure.
 In the partition the lane inputs are the ``rx_data`` pins into the capture
 register (186 buffers) and the elastic buffer's write port, and the scan
 hops are the ``scan_in`` pins, which the top drives from other trees. At the
-top the scan hops are the ``scan_in`` ports into the first flop of each
-chain, and no hop between two of the block's trees, each of which has a
-lockup latch, took a buffer. The top's boundary buffers sit on the
-partitions' outputs into its ``core_clk`` registers (lane data and the
-register read bus), the ``cfg_clk`` / ``core_clk`` hops are the register
-bridge and the frequency steering's settings from the register file, the
-input ports are the AXI4-Lite inputs and the output ports the video
-outputs. Data between two trees covers paths whose start and end points
-hang from different clocks, mostly the crossings between rx and core clocks
-in the partition and around the pixel FIFOs at the top, most of which only
-``shift`` times. The top's figures are those of the routed database before
-its ECO, whose repair will add buffers.
+top the lane inputs are the ``rx_data`` pins of the partitions in ``shift``,
+where the ECO may delay them behind their port buffers, and the scan hops are
+the ``scan_in`` ports into the first flop of each chain. No hop between two
+of the block's trees, each of which has a lockup latch, took a buffer. The
+top's boundary buffers sit on the partitions' outputs into its ``core_clk``
+registers (lane data and the register read bus), the ``cfg_clk`` /
+``core_clk`` hops are the register bridge and the frequency steering's
+settings from the register file, the input ports are the AXI4-Lite inputs
+and the output ports the video outputs. Data between two trees covers paths
+whose start and end points hang from different clocks, mostly the crossings
+between rx and core clocks in the partition and the pixel FIFOs' entries
+into their read registers at the top, which only ``shift`` times. The top's
+ECO added 971 HB4xp67 delay cells, which give about twice a BUFx2's delay
+for their area, 793 of them on those pixel FIFO paths. The flow's hold
+repair before the ECO used BUFx2 only (5,556 cells).
 
 Correction latency
 ==================
 
 The first corrected character of a code word must reach the partition's
 east edge within 16 core cycles of the last word of its character block
-leaving the elastic buffer. The testbench reports the largest latency seen
-as ``FIGURE rs_latency_cycles``, and the figure comes from its ``workload``
-run. The latest recorded value is 12 cycles, from sign-off's bench check in
-runs 013 and 016.
+leaving the elastic buffer. The testbench measures it at the pins of a copy
+of each lane in its ``latency`` run and reports the largest value as
+``FIGURE rs_latency_cycles``. It is 12 cycles on the RTL and on the
+partition's synthesized and final netlists.
 
 Frequency words
 ===============
@@ -647,23 +652,28 @@ Known limits and estimates
      - The kit's SRAMs have no layout, so their cells in both GDS files are
        empty. The chip must place real macros of the same outline and pins.
    * - top not signed off
-     - Run 016 failed sign-off on setup (-227 ps on ``scan_in[1]``, a
-       chain order fixed since), hold in both modes, slew, 309 ports that
-       meet a partition pin without a buffer at the top, one clock pin's
-       slew and eight M6 spacing markers at partition pins. The markers
-       come from the pin placement of run 013's partition, which run 020
-       has replaced. ``signoff/pending`` lists each item with its figure.
-   * - top timing before its ECO
-     - The top's flat constraints on run 019's routed top, which has had no
-       ECO, give hold of -80.4, -56.9 and -42.8 ps in ``func`` and -140.4,
-       -97.5 and -76.7 ps in ``shift`` at SS, TT and FF, and +21.0 ps of
-       setup at SS in ``func``. They come from the hand-off session, which
-       loads all three corners at once, where a divided clock's latency
-       mixes the corners, so they are estimates of what sign-off will read.
-   * - ``cfg_clk`` insertion
-     - 427.2 ps at SS against 420 ps, leading the ``core_clk`` leaves by
-       93.1, 76.8 and 67.0 ps at SS, TT and FF against the planned 100 to
-       150 ps (flat timing, run 016).
+     - Run 024 fails sign-off on 56, 80 and 1 corner-spacing markers on M2,
+       M3 and M4 (115 of them also in the DRC deck's drawn windows), left by
+       the ECO's routing against held wires, and on a clock-pin slew of
+       62.9 ps at TT against 60 ps on seven pins of one pixel FIFO leaf.
+       ``signoff/pending`` lists each item with its figure.
+   * - flat timing
+     - Flat timing of run 024 misses hold in ``shift`` inside ``u_lane4``
+       by up to 108 ps at FF, where the top delivers the partition's
+       ``scan_clk`` and ``core_clk`` pins 51.9 ps apart at SS, and in
+       ``func`` at the partition boundary by 7.8 ps at TT and 23.3 ps at FF,
+       where the partition's view reads the path better than its netlist.
+       Sign-off, which times the partitions by their views, reads hold of
+       at least +1.3 ps at every corner in both modes.
+   * - hand-off constraints' timing
+     - The read-back of the top's flat constraints loads all three corners
+       in one session, where a divided clock's latency mixes the corners,
+       and reads ``func`` hold of -22.6 and -8.6 ps at SS and TT on run
+       024. Sign-off, one corner a session, reads +17.7 and +8.4 ps.
+   * - ``cfg_clk`` lead
+     - 134.1, 94.0 and 67.8 ps at SS, TT and FF against the planned 100 to
+       150 ps. The lead shrinks with the delays, and the hops' hold passes
+       at every corner in sign-off (run 024).
    * - top IR drop and power
      - The top's drop takes the partitions' and SRAMs' power as estimates,
        and the block's total power above adds two runs.

@@ -488,7 +488,12 @@ are not written.
 The correction latency counts from the cycle in which the elastic buffer
 read of a block's last word (word 254) is issued to the cycle in which the
 block's first data word is on ``lane_data``. It must not exceed 16 core
-cycles. At ``RS_PAR`` = 2 it is 12:
+cycles. The read of a word is issued two cycles after the ``lane_read``
+that asks for it, so the testbench measures the latency at the partition's
+pins, on a copy of each lane, as the cycle of word 0 on ``lane_data`` less
+the cycle of the ``lane_read`` for word 254, less two. Every word holds one
+symbol of each interleaved code word, so these two words end and start all
+four code words of the block. At ``RS_PAR`` = 2 the latency is 12:
 
 .. list-table::
    :header-rows: 1
@@ -532,7 +537,8 @@ wait for a second character, and the latency is 14.
 ``lane_fec`` measures its own part from the cycle its input holds the last
 word (cycle 1) to its output, 11 cycles at ``RS_PAR`` = 2 and 13 at
 ``RS_PAR`` = 1. The lane keeps the largest value in ``LATENCY_MAX``, and the
-correction latency is that value plus one.
+correction latency is that value plus one. The testbench checks the register
+against its own measurement.
 
 After the first word a block leaves at one word per cycle at ``RS_PAR`` = 2
 and at one word every two cycles at ``RS_PAR`` = 1.
@@ -1009,10 +1015,14 @@ grows by one picosecond of hold delay for each picosecond of lead, against
 the setup of the ``core_clk`` to ``cfg_clk`` hops, which loses the same.
 With the top's ``core_clk`` registers in the partitions' leaf band (about
 500 ps at SS) and ``cfg_clk`` within 420 ps, the lead cannot be much below
-100 ps, and 125 ps keeps it inside the planned 100 to 150 ps. As built (run
-022, routed, SS, mid-point of early and late arrival) the ``cfg_clk``
-registers arrive at 357 to 386 ps, 127 ps ahead of the top's ``core_clk``
-registers on the means, and the hold repair put 925 buffers on those hops.
+100 ps, and 125 ps keeps it inside the planned 100 to 150 ps at SS. As
+built (run 024, flat timing on sign-off's netlists and parasitics, mid-point
+of early and late arrival) the ``cfg_clk`` registers arrive at 357.2 to
+385.9 ps at SS, 34 ps inside the limit, and lead the top's ``core_clk``
+registers by 134.1 ps at SS, 94.0 ps at TT and 67.8 ps at FF on the means.
+The lead shrinks with the delays at the faster corners, below the planned
+range at TT and FF. The hold repair put 925 buffers on those hops, and
+sign-off's hold check passes on them at every corner in both modes (run 024).
 The crossings between ``cfg_clk`` and ``core_clk`` (the register bridge) are
 timed as synchronous paths with that offset and take hold delay where
 needed. ``rx_clk`` stays in its partition's west part and is kept short,
@@ -1589,28 +1599,28 @@ from its ``workload`` run at commit 718a2a7.
      - correction latency, largest over all code words
      - at most 16
      - 12
-     - ``workload``
+     - ``latency``
    * - hold-buffer area, partition
      - hold buffers over standard-cell area
      - at most 8%
      - 3.6% (106 um2), routed after the ECO
-     - run 021
+     - run 023
    * - hold-buffer area, top
      - hold buffers over standard-cell area
      - at most 10%
-     - 13.7% routed on the tree of run 015; 8.1% (405 um2) routed with
-       the port buffers on the present tree, before its ECO
-     - runs 016 and 022
+     - 9.90% (504.1 um2) after the ECO, on the present tree with the port
+       buffers
+     - run 024
    * - utilization, partition
-     - by the utilization script, routed
+     - by sign-off, routed after the ECO
      - at most 54%
-     - 53.5%
-     - run 013
+     - 53.4%
+     - run 023
    * - utilization, top
-     - by the utilization script, routed
+     - by the floorplan check, routed after the ECO
      - at most 52%
-     - 50.5%, with the port-buffer strip, before the ECO
-     - run 022
+     - 50.9%, with the port-buffer strip
+     - run 024
 
 The top's sign-off timing takes each partition from its routed Liberty views
 and the SRAMs from their typical-only views, so paths through them are

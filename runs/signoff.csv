@@ -2,32 +2,32 @@ name,figure,value
 frl_lane,bench_lane_gbps,12.0032
 frl_lane,bench_port_mpixel_s,1188
 frl_lane,bench_rs_latency_cycles,12
-frl_lane,cell_area_um2,2924.72
+frl_lane,cell_area_um2,2921.86
 frl_lane,core_area_um2,6491.72
 frl_lane,die_area_um2,6491.72
 frl_lane,excepted_endpoints,102
 frl_lane,exceptions,8
-frl_lane,hold_slack_ns,0.00254
+frl_lane,hold_slack_ns,0.006733
 frl_lane,max_delays_ns,1
 frl_lane,period_ns,1
-frl_lane,power_mw,17.7838
-frl_lane,setup_slack_ns,0.145914
+frl_lane,power_mw,17.7534
+frl_lane,setup_slack_ns,0.180268
 frl_lane,synth_cells,20710
 frl_lane,timed_endpoints,8880
-frl_lane,wire_length_um,99175.4
+frl_lane,wire_length_um,97514.3
 frlrx,bench_lane_gbps,12.0032
 frlrx,bench_port_mpixel_s,1188
 frlrx,bench_rs_latency_cycles,12
-frlrx,cell_area_um2,5280.77
+frlrx,cell_area_um2,5091.5
 frlrx,core_area_um2,73339.2
 frlrx,die_area_um2,74442.6
 frlrx,excepted_endpoints,1298
 frlrx,exceptions,18
-frlrx,hold_slack_ns,-0.228353
+frlrx,hold_slack_ns,0.001338
 frlrx,max_delays_ns,3.5
 frlrx,period_ns,1
-frlrx,power_mw,44.8052
-frlrx,setup_slack_ns,-0.226542
+frlrx,power_mw,187.117
+frlrx,setup_slack_ns,0.026051
 frlrx,synth_cells,25660
 frlrx,timed_endpoints,31124
-frlrx,wire_length_um,228092
+frlrx,wire_length_um,242134

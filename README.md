@@ -7,34 +7,34 @@ in four 256x128 SRAMs and regenerates 4:4:4 timing at four pixels per pixel cloc
 The design is specified in [doc/specification.rst](doc/specification.rst), its ports and registers in
 [doc/interface.rst](doc/interface.rst), and chip integration in [doc/integration.rst](doc/integration.rst).
 
-![routed top](runs/022-frlrx-routed.png)
+![routed top](runs/024-frlrx-routed.png)
 
-The picture shows the routed top of run 022 before its ECO: the eight partitions in the west column, the
+The picture shows the routed top of run 024 after its ECO: the eight partitions in the west column, the
 port-buffer strip along the west edge, and the two rate-buffer SRAM pairs in the east region.
 
-**The design is not signed off.** The partition's last whole sign-off run with SIGNOFF PASS is run 013, on
-the pin placement before the wide-strap spacing fix. Its rebuild with the final pins and balanced clock gates (run
-021) is routed with no marker and through its ECO, with hand-off views written one corner a session. Sign-off's
-slack, electrical, clocks and placement checks pass on it, with the ECO's figures within 2.2 ps of sign-off's at
-every corner, but its routing check finds 65 spacing markers and a short that the ECO's incremental routing left,
-and it has not had a whole sign-off run (see [runs/021](runs/021-frl_lane-gated-skew.rst)). The top was rebuilt with
-a buffer at every port (a strip of rows along the west edge for the lane ports), the `cfg_clk` path in SLVT on a trunk
-of its own, and hold repaired one mode and one corner a session (run 022): it routes with no marker and no port
-meets a partition pin, but its ECO was stopped in its first session, and its last whole sign-off run (run 016, an
-older top) is SIGNOFF FAIL. The open items, each with its figure and cause, are in
-[signoff/pending](signoff/pending).
+**The design is not signed off.** The partition is signed off: its whole sign-off run on its final pins and
+balanced clock gates, after its ECO and one last plain route that cleared the ECO's spacing markers, is SIGNOFF PASS (run 023,
+commit b329bac), and its own scripts pass (skew 46.6 ps of its 60 ps share at SS, insertion 312.2 ps of 350 ps,
+hold buffers 3.6%, scan shift of its four chains). The top (run 024, commit f7c55ee) went through its ECO, one
+mode and one corner a session, and passes 26 of sign-off's checks, setup and hold in both modes at every corner
+among them (setup +26.1 ps at SS, hold +1.3 ps at FF), with hold buffers at 9.90% of its 10% share. Its whole run is
+SIGNOFF FAIL: 137 corner-spacing markers that the ECO's routing against held wires left (sign-off's routing check;
+the kit's DRC deck finds 115 of that kind in the windows it drew), since the last plain route that repaired them on the partition stops on the top at a
+flop pin without access (DRT-1231), and 7 clock pins at 62.9 ps of slew at TT against 60 ps. Flat timing across the
+hierarchy meets insertion, skew and the `cfg_clk` insertion (385.9 ps at SS) but misses hold in `shift` inside a
+partition by up to 108 ps, where the top delivers a partition's `scan_clk` and `core_clk` pins apart, and in func at
+the partition boundary at TT and FF. `make signoff` has not yet been run from a clean checkout. The open items, each
+with its figure and cause, are in [signoff/pending](signoff/pending).
 
-RTL freeze is declared on the RTL of commit 5fa8db8, which `rtl/` has kept since. The partition's whole sign-off
-run and the top's (run 016) called for no change to the RTL: every miss since has been one of layout, clock
-structure, hold repair or sign-off configuration. The top's logic checks on its final netlist (structure,
-crossings, equivalence and the comparison with the RTL on later runs with the configuration as committed,
-gate-level simulation and coverage in the whole run) pass on run 016. A later change to `rtl/` needs a reason from a
+RTL freeze is declared on the RTL of commit 5fa8db8, which `rtl/` has kept since. The whole sign-off runs of both
+levels called for no change to the RTL: every miss since has been one of layout, clock structure, hold repair or
+sign-off configuration. The top's logic checks on its final netlist (structure, crossings, equivalence, the
+comparison with the RTL, gate-level simulation, coverage and mutants) pass in its whole run 024. A later change to `rtl/` needs a reason from a
 report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-Figures from the testbench come from `signoff run --only bench` on commit 5fa8db8 and again from the partition's
-whole sign-off run 013; layout figures name their run in [runs/](runs/runs.csv). Figures at global route rest on
+Figures from the testbench come from the whole sign-off runs 023 and 024; layout figures name their run in [runs/](runs/runs.csv). Figures at global route rest on
 estimated parasitics and are marked as estimates. The top's sign-off figures time each partition by its Liberty view,
 and paths that touch a rate-buffer SRAM by its typical-only view, so those paths are estimates too; flat timing reads
 both levels' netlists and extracted parasitics.
@@ -43,36 +43,37 @@ both levels' netlists and extracted parasitics.
 |---|---|---|---|
 | Lane rate | at least 12 Gbps | 12.003 Gbps | testbench `workload` |
 | Port pixel rate | at least 1,188 Mpixel/s | 1,188.001 Mpixel/s | testbench `workload` |
-| Correction latency | at most 16 core cycles | 12 cycles (the lane's own count, read by the testbench) | testbench `workload` |
-| Mutants caught, partition | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 with the partition's pin bench (16 of 20 by the testbench alone) | `signoff --only mutants`, 942e4de |
-| Mutants caught, top | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | `signoff --only mutants`, 5fa8db8 |
-| Setup at SS, partition | no negative slack | +146 ps (sign-off) | run 013 |
-| Hold at SS / TT / FF, partition, func | no negative slack | +16.0 / +11.9 / +5.6 ps (sign-off, run 013); +15.4 / +14.3 / +11.5 ps (sign-off's slack check on the final pins, run 021) | run 013, run 021 |
-| Hold at SS / TT / FF, partition, shift | no negative slack | +16.0 / +11.1 / +2.5 ps (sign-off, run 013); +15.4 / +14.3 / +6.5 ps (sign-off's slack check, run 021) | run 013, run 021 |
-| Setup at SS, top | no negative slack | -227 ps in func on `scan_in[1]` into a pixel flop (sign-off, before ECO); +83.7 ps on the new tree and chain order (the flow's final report, both modes' constraints together, no sign-off run) | run 016, run 019 |
-| Hold, top | no negative slack | func -8 / -20 / -33 ps, shift -228 / -164 / -131 ps at SS / TT / FF (sign-off, before ECO) | run 016 |
-| Hold buffers, partition | at most 8% of cell area | 3.6% (1,450 cells, 106 um2) | run 021 |
-| Hold buffers, top | at most 10% of cell area | 13.7% (9,912 cells, 723 um2) on run 016, the top with a sign-off run; 8.1% (5,556 cells, 405 um2) routed with the port buffers, before its ECO, of which 925 on the cfg_clk / core_clk hops | run 016, run 022 |
-| core_clk skew inside the partition | 60 ps share (80 ps per domain) | 46.7 ps at SS, 44.3 at TT, 46.7 at FF (59.9 at SS on run 013) | run 021 |
-| core_clk insertion inside the partition | at most 350 ps | 312.5 ps at SS, 243.9 at TT, 206.3 at FF | run 021 |
-| Insertion top pin to leaf, skew through the hierarchy | 595 ps, 100 ps | 546.0 ps and 90.3 ps at SS (91.5 at TT, 93.5 at FF), flat timing on sign-off's netlists and SPEF | run 016 |
-| cfg_clk insertion | at most 420 ps, leading core_clk by 100 to 150 ps | 427.2 ps at SS, leading by 93.1 / 76.8 / 67.0 ps at SS / TT / FF on the means (flat timing, run 016); 357.2 to 386.3 ps at SS (mid-point of early and late arrival, latest late arrival 415.1 ps), leading by 127.2 ps (flow's extraction before the ECO, run 022) | run 016, run 022 |
-| SLVT share of cells | at most 28% | 11.1% partition, 4.3% top routed | run 013, run 022 |
-| Utilization | 54% partition, 52% top | partition 53.5% routed, top 50.5% routed with the port buffers, before its ECO | run 013, run 022 |
-| Top channels | at most 12 um | 12.000 um access strips, 9.059 um gaps, 2.430 um port-buffer strip | run 022 |
-| Static IR drop | 1% partition, 2% top | partition 0.53% on VDD (sign-off); top 1.38% on VDD and 1.53% on VSS (sign-off, with the partitions' and SRAMs' power as estimates) | run 013, run 016 |
-| Routing layers | partition M1 to M6, top to M7 | partition M2 to M6 signals, M1 to M6 supply; top M2 to M7 signals, supply to M9 | run 013, run 016 |
+| Correction latency | at most 16 core cycles | 12 cycles, measured by the testbench at the pins of a copy of each lane, on the RTL (sign-off's bench check) and on the partition's two netlists (sign-off's gatesim on a configuration listing only this run, see tests/README.md) | testbench `latency`, run 024 (commit f7c55ee) |
+| Mutants caught, partition | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 with the partition's pin bench | run 023 |
+| Mutants caught, top | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | run 024 |
+| Setup at SS, partition | no negative slack | +180.3 ps (sign-off) | run 023 |
+| Hold at SS / TT / FF, partition, func | no negative slack | +14.9 / +14.0 / +9.5 ps (sign-off) | run 023 |
+| Hold at SS / TT / FF, partition, shift | no negative slack | +14.9 / +14.0 / +6.7 ps (sign-off) | run 023 |
+| Setup at SS, top | no negative slack | +26.1 ps in func (sign-off), +33.0 ps by flat timing | run 024 |
+| Hold, top | no negative slack | func +17.7 / +8.4 / +1.3 ps, shift +14.0 / +13.1 / +1.3 ps at SS / TT / FF (sign-off, partitions by their views); flat timing: func +2.0 / -7.8 / -23.3 ps, shift -80.5 / -98.0 / -108.0 ps inside `u_lane4` | run 024 |
+| Hold buffers, partition | at most 8% of cell area | 3.6% (1,450 cells, 106 um2) | run 023 |
+| Hold buffers, top | at most 10% of cell area | 9.90% (6,527 cells, 504.1 um2: 5,556 BUFx2 before the ECO and 971 HB4xp67 delay cells in it) | run 024 |
+| core_clk skew inside the partition | 60 ps share (80 ps per domain) | 46.6 ps at SS, 43.5 at TT, 46.0 at FF | run 023 |
+| core_clk insertion inside the partition | at most 350 ps | 312.2 ps at SS, 243.7 at TT, 206.0 at FF | run 023 |
+| Insertion top pin to leaf, skew through the hierarchy | 595 ps, 100 ps | 545.9 ps and 74.8 ps at SS (73.8 at TT, 75.3 at FF), flat timing on sign-off's netlists and SPEF | run 024 |
+| cfg_clk insertion | at most 420 ps, leading core_clk by 100 to 150 ps as planned | 385.9 ps at SS (34.1 ps to spare), leading by 134.1 / 94.0 / 67.8 ps at SS / TT / FF on the means (flat timing); the hops' hold passes at every corner (sign-off) | run 024 |
+| SLVT share of cells | at most 28% | 11.1% partition, 4.2% top | run 023, run 024 |
+| Utilization | 54% partition, 52% top | partition 53.4% (sign-off), top 50.9% (floorplan check, core less the partitions) | run 023, run 024 |
+| Top channels | at most 12 um | 12.000 um access strips, 9.059 um gaps, 2.430 um port-buffer strip | run 024 |
+| Static IR drop | 1% partition, 2% top | partition 0.53% on VDD and 0.49% on VSS; top 1.81% (sign-off, with the partitions' and SRAMs' power as estimates) | run 023, run 024 |
+| Routing layers | partition M1 to M6, top to M7 | partition M2 to M6 signals, M1 to M6 supply; top M2 to M7 signals, supply to M9 | run 023, run 024 |
 
-Hold buffers by cause (`scripts/hold_buffers.py`; partition after its ECO, run 021; top before its ECO, run 022):
+Hold buffers by cause (`scripts/hold_buffers.py`; partition after its ECO, run 023; top after its ECO, run 024):
 
 | Cause | Partition | Top |
 |---|---|---|
-| lane inputs into the elastic buffer | 360 | 0 |
+| lane inputs into the elastic buffer | 360 | 36 |
 | core_clk across the partition boundary | 221 | 915 |
 | cfg_clk / core_clk hops | 0 | 925 |
 | scan hops between trees in shift | 10 | 31 |
-| others (scan inputs and data within one tree, SRAM inputs, ports) | 859 | 3,685 |
-| all, share of cell area (budget) | 1,450, 3.6% (8%) | 5,556, 8.1% (10%) |
+| data between two trees (mostly the pixel FIFOs' entries in shift at the top) | 62 | 885 |
+| others (scan inputs and data within one tree, SRAM inputs, ports) | 797 | 3,735 |
+| all, share of cell area (budget) | 1,450, 3.6% (8%) | 6,527, 9.90% (10%) |
 
 Open items, each with its figure and cause, are in [signoff/pending](signoff/pending).
 
@@ -90,9 +91,9 @@ It runs sign-off's lock, design, bench, mutant and coverage checks at both level
 survivors, takes both levels through global placement and holds them to the floorplan and scan targets, runs
 sign-off's early constraint checks on both placed levels, and runs the project's own checks, each once on a bad
 input that must fail. The steps run side by side (`make -j 6`), each with its log in `build/ci/`, and a summary at
-the end fails the run on any step that failed or did not run. A clean clone with an empty HOME passed in 32 minutes
-(commit 1788be5) and in 37.5 minutes on an earlier commit, on this machine while it was loaded with flow runs (load
-average 10 to 25), against 75 minutes for the serial CI before it.
+the end fails the run on any step that failed or did not run. A clean clone with an empty HOME passed in 26 minutes
+(commit 8ed1867, machine otherwise idle) and in 28 minutes on commit f7c55ee beside the top's whole sign-off run
+(load average about 11), against 75 minutes for the serial CI before it.
 
 | Command | Result |
 |---|---|
@@ -104,6 +105,12 @@ average 10 to 25), against 75 minutes for the serial CI before it.
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's scripts |
 | `make handoff` | the hand-off views of both levels from their final databases, with a manifest (`make handoff-broken` shows its checks failing) |
 | `make -C tests/unit survivors survivors-mutated` | the unit tests that kill the mutant survivors, on the RTL and on each mutated copy |
+
+`make signoff` has not been run end to end from a clean checkout. Its stages took, on this machine with 7 or 8
+threads and other runs beside them: the partition's detailed route 59 minutes (run 021), its ECO about an hour and
+its last route 25 minutes (runs 021 and 023); the top's detailed route 1 hour 42 minutes (run 022) and its ECO's
+twelve sessions about 75 minutes (run 024); the whole sign-off runs 23 minutes for the partition and 50 minutes for
+the top; `make handoff` 20 minutes.
 
 | Folder | Contents |
 |---|---|
