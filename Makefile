@@ -1,5 +1,4 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
 BUILD := $(CURDIR)/build/flow
 PYTHON ?= python3
 
@@ -32,8 +31,13 @@ frl_lane.finish = $(common) flow/frl_lane/route.mk flow/common/final_timing.tcl
 # fail, so the flow is given a one-line file that sources it in place.
 orfs_results = $(BUILD)/$(1)/results/asap7/$(1)/base
 orfs_sdc = $(BUILD)/$(1)/$(1).sdc
+# Results repeat exactly only at a fixed thread count, so each stage has its own: 4 through
+# placement (as CI places both levels), 8 from the clock tree on.
+PLACE_CORES := 4
+ROUTE_CORES := 8
+stage_cores = $(if $(filter synth floorplan place,$(1)),$(PLACE_CORES),$(ROUTE_CORES))
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(call stage_cores,$(2)) \
   SDC_FILE=$(call orfs_sdc,$(1)) RTL_DIRS="$($(1)_rtl)" \
   DONT_USE_CELLS="$(if $(filter synth,$(2)),$(dont_use_synth),$(dont_use_pnr))"
 stamp = $(PYTHON) scripts/flow_stamp.py $(1) $(call orfs_results,$(2)) $(3) \
