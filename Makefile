@@ -127,6 +127,20 @@ frl_lane-views: $(frl_lane_eco)/6_final.gds
 	cp $(frl_lane_eco)/6_final.v $(frl_lane_handoff)/frl_lane.v
 	cp $(frl_lane_eco)/6_final.spef $(frl_lane_handoff)/frl_lane.spef
 
+# Views of the routed partition before its ECO, one corner a session, on which the top is built
+# while the partition's ECO runs. The ECO adds hold buffers inside the partition and leaves its
+# tree and pins as they are, so the top's tree is balanced to the same latency; the top's ECO and
+# sign-off then read the final views.
+frl_lane_routed_views := $(BUILD)/frl_lane/routed_views
+.PHONY: frl_lane-routed-views
+frl_lane-routed-views: frl_lane-finish
+	for corner in slow fast typical; do \
+	  $(call orfs,frl_lane,finish) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=routed_views_$$corner \
+	    CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' ABSTRACT_SOURCE=6_final \
+	    ABSTRACT_SDC=$(abspath $(frl_lane_sdc)) ABSTRACT_DIR=$(frl_lane_routed_views) || exit 1; \
+	done
+	cp $(call orfs_results,frl_lane)/6_final.gds $(frl_lane_routed_views)/frl_lane.gds
+
 # Views of the placed partition for the top, one corner a session. They rest on placement
 # parasitics and ideal clocks, so the top's figures from them are estimates.
 frl_lane_views := $(BUILD)/frl_lane/abstract
@@ -144,12 +158,16 @@ frl_lane-abstract: frl_lane-place
 # views when frlrx_partition names them.
 frlrx_partition ?= $(frl_lane_views)
 export PARTITION_DIR := $(abspath $(frlrx_partition))
+# the partition views that the top's ECO, its final report and its GDS read
+frlrx_eco_partition ?= $(frlrx_partition)
+frlrx_eco_orfs = $(call orfs,frlrx,finish) PARTITION_DIR=$(abspath $(frlrx_eco_partition))
 
 frlrx.synth = $(frlrx_rtl) $(wildcard $(dir $(frlrx_sdc))frlrx.*) $(call orfs_sdc,frlrx) $(common) flow/frlrx/config.mk \
   flow/common/scan.tcl flow/frlrx/scan_swap.tcl $(frlrx_partition)/frl_lane.lef
 
 $(eval $(call stage_rule,frlrx,synth,))
-frlrx-synth: frl_lane-abstract
+# the placed partition's views are made only when the top reads them
+frlrx-synth: $(if $(filter $(abspath $(frl_lane_views)),$(abspath $(frlrx_partition))),frl_lane-abstract)
 
 frlrx.floorplan = $(common) flow/frlrx/config.mk flow/common/macros.tcl flow/common/pins.tcl \
   flow/frlrx/macros.tcl flow/frlrx/tapcell.tcl flow/frlrx/pdn.tcl flow/frlrx/pins.tcl
@@ -238,7 +256,7 @@ frlrx-eco: frlrx-finish
 	  blocked=$(BUILD)/frlrx/objects/asap7/frlrx/eco/6_eco_$${number}_$$1_$$2_blocked.txt; \
 	  rm -f $$blocked; \
 	  for attempt in 1 2; do \
-	    $(call orfs,frlrx,finish) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+	    $(frlrx_eco_orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
 	      RUN_LOG_NAME_STEM=eco_$${number}_$$1_$$2_$$attempt CORNERS=$$2 TYPICAL_LIB_FILES='$(frlrx_eco_typical)' \
 	      ECO_RELEASE_PORTS='rx_data* rx_rst_n*' \
 	      ECO_MODE=$$1 ECO_HOLD_MARGIN=$$3 ECO_INPUT=$$input ECO_OUTPUT=$$output && break; \
@@ -251,7 +269,7 @@ frlrx-eco: frlrx-finish
 	SUPPLY_DATABASE=$(frlrx_eco)/6_1_fill.odb openroad -no_init -no_splash -exit flow/common/supply_pins.tcl
 	cp $(call orfs_results,frlrx)/6_final.sdc $(frlrx_eco)/6_1_fill.sdc
 	cp $(call orfs_results,frlrx)/6_final.sdc $(frlrx_eco)/6_final.sdc
-	$(call orfs,frlrx,finish) $(frlrx.finish.args) FLOW_VARIANT=eco do-6_report do-gds
+	$(frlrx_eco_orfs) $(frlrx.finish.args) FLOW_VARIANT=eco do-6_report do-gds
 
 # The partition's typical view, for hold at TT at the top. The platform names no typical
 # library list, so the session is given one.
@@ -291,10 +309,20 @@ frlrx-picture-routed:
 # Every level from its sources to GDS with its ECO, then sign-off and the project's own checks on
 # each. A failing check does not stop the others, and the target fails at the end.
 .PHONY: signoff
+# The top is built on the routed partition's views while the partition's ECO and final views are
+# made beside it; the top's ECO then reads the final views.
+.PHONY: frl_lane-final-views frlrx-final
+frl_lane-final-views:
+	$(MAKE) --no-print-directory frl_lane-views
+	$(MAKE) --no-print-directory frl_lane-typical-view
+
+frlrx-final:
+	$(MAKE) --no-print-directory frl_lane-routed-views
+	$(MAKE) --no-print-directory -j2 frl_lane-final-views frlrx-finish frlrx_partition=$(frl_lane_routed_views)
+	$(MAKE) --no-print-directory frlrx-eco frlrx_partition=$(frl_lane_routed_views) frlrx_eco_partition=$(frl_lane_handoff)
+
 signoff:
-	$(MAKE) frl_lane-views
-	$(MAKE) frl_lane-typical-view
-	$(MAKE) frlrx-eco frlrx_partition=$(frl_lane_handoff)
+	$(MAKE) frlrx-final
 	@failed=0; \
 	signoff run signoff/frl_lane.toml --out build/signoff/frl_lane || failed=1; \
 	signoff run signoff/frlrx.toml --out build/signoff/frlrx || failed=1; \
@@ -323,9 +351,7 @@ $(frl_lane_eco)/6_final.odb $(frl_lane_eco)/6_final.v $(frl_lane_eco)/6_final.sp
 	$(MAKE) --no-print-directory frl_lane-eco
 
 $(frlrx_eco)/6_final.odb $(frlrx_eco)/6_final.gds $(frlrx_eco)/6_final.v $(frlrx_eco)/6_final.spef &:
-	$(MAKE) --no-print-directory frl_lane-views
-	$(MAKE) --no-print-directory frl_lane-typical-view
-	$(MAKE) --no-print-directory frlrx-eco frlrx_partition=$(frl_lane_handoff)
+	$(MAKE) --no-print-directory frlrx-final
 
 # netlists, layouts and parasitics as the final databases have them
 define handoff_copies
