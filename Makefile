@@ -76,7 +76,8 @@ $(eval $(call stage_rule,frl_lane,finish,route))
 # second pass repairs to 6 ps, so that a session that finds a miss mends the endpoints near it
 # rather than every endpoint that the first pass left between 12 and 16 ps (596 buffers in a
 # trial of run 021 at 16 ps, which took utilization over 54%). A session whose route is left
-# with markers, or stops with DRT-1231, names the held nets in the way and runs a second time.
+# with markers, or stops with DRT-1231, names the held nets in the way and runs a second time;
+# the last route runs a third time, on the whole block's guides, when its second attempt stops.
 # A session whose database is newer than its input is not run again, so that a stopped ECO
 # goes on from the last session it saved. The last session routes the whole block once more,
 # to repair the corner spacing that the router does not check against held wires.
@@ -96,11 +97,11 @@ frl_lane-eco: frl_lane-finish
 	  if test -f $$output -a $$output -nt $$input; then input=$$output; continue; fi; \
 	  blocked=$(BUILD)/frl_lane/objects/asap7/frl_lane/eco/6_eco_$${number}_$$1_$$2_blocked.txt; \
 	  rm -f $$blocked; \
-	  for attempt in 1 2; do \
+	  for attempt in 1 2 3; do \
 	    $(call orfs,frl_lane,finish) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
 	      RUN_LOG_NAME_STEM=eco_$${number}_$$1_$$2_$$attempt CORNERS=$$2 TYPICAL_LIB_FILES='$(frl_lane_eco_typical)' \
-	      ECO_MODE=$$1 ECO_HOLD_MARGIN=$$3 ECO_INPUT=$$input ECO_OUTPUT=$$output && break; \
-	    test $$attempt = 1 -a -f $$blocked || exit 1; \
+	      ECO_MODE=$$1 ECO_HOLD_MARGIN=$$3 ECO_ATTEMPT=$$attempt ECO_INPUT=$$input ECO_OUTPUT=$$output && break; \
+	    test $$attempt = 1 -a -f $$blocked || test $$attempt = 2 -a $$1 = route || exit 1; \
 	  done; \
 	  test -f $$output || exit 1; \
 	  input=$$output; \
@@ -255,12 +256,12 @@ frlrx-eco: frlrx-finish
 	  if test -f $$output -a $$output -nt $$input; then input=$$output; continue; fi; \
 	  blocked=$(BUILD)/frlrx/objects/asap7/frlrx/eco/6_eco_$${number}_$$1_$$2_blocked.txt; \
 	  rm -f $$blocked; \
-	  for attempt in 1 2; do \
+	  for attempt in 1 2 3; do \
 	    $(frlrx_eco_orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
 	      RUN_LOG_NAME_STEM=eco_$${number}_$$1_$$2_$$attempt CORNERS=$$2 TYPICAL_LIB_FILES='$(frlrx_eco_typical)' \
 	      ECO_RELEASE_PORTS='rx_data* rx_rst_n*' \
-	      ECO_MODE=$$1 ECO_HOLD_MARGIN=$$3 ECO_INPUT=$$input ECO_OUTPUT=$$output && break; \
-	    test $$attempt = 1 -a -f $$blocked || exit 1; \
+	      ECO_MODE=$$1 ECO_HOLD_MARGIN=$$3 ECO_ATTEMPT=$$attempt ECO_INPUT=$$input ECO_OUTPUT=$$output && break; \
+	    test $$attempt = 1 -a -f $$blocked || test $$attempt = 2 -a $$1 = route || exit 1; \
 	  done; \
 	  test -f $$output || exit 1; \
 	  input=$$output; \

@@ -98,6 +98,7 @@ if { [info exists ::env(ECO_RELEASE_PORTS)] } {
 # in its way, and the second attempt of the session reads them.
 set blocked_file $::env(OBJECTS_DIR)/${session}_blocked.txt
 set second_attempt [file exists $blocked_file]
+set attempt [expr { [info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : ($second_attempt ? 2 : 1) }]
 if { $second_attempt } {
   set channel [open $blocked_file]
   foreach name [split [read -nonewline $channel] \n] {
@@ -107,6 +108,9 @@ if { $second_attempt } {
 }
 
 proc write_blocked { names } {
+  if { [info exists ::blocked] } {
+    lappend names {*}[array names ::blocked]
+  }
   set channel [open $::blocked_file w]
   puts -nonewline $channel [join [lsort -unique $names] \n]
   close $channel
@@ -127,12 +131,36 @@ proc unreached_pins { route_log } {
 # net then has wires, so its first three passes only find the markers.
 # A pin left without access (DRT-1231) stops the router, which cannot run twice in a session.
 # The nets on that pin's cell and on the cells within a micron of it are written down, and the
-# second attempt takes their wires off before it routes.
+# second attempt takes their wires off before it routes. On the top (run 024) the second attempt
+# stopped on another pin, so a third takes every signal wire off and routes the whole block
+# again on its guides, with a global route first where a net has none.
 if { $mode eq "route" } {
-  foreach name [array names blocked] {
-    set net [$block findNet $name]
-    if { $net != "NULL" && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
+  if { $attempt >= 3 } {
+    set unguided 0
+    set cleared 0
+    foreach net [$block getNets] {
+      if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] } {
+        continue
+      }
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+      if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0 } {
+        incr unguided
+      }
+    }
+    utl::info FLW 967 "last route, attempt $attempt: wires of $cleared nets taken off, $unguided nets without guides"
+    if { $unguided > 0 } {
+      source $::env(FASTROUTE_TCL)
+      global_route -verbose
+    }
+  } else {
+    foreach name [array names blocked] {
+      set net [$block findNet $name]
+      if { $net != "NULL" && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
   foreach point [$block getAccessPoints] {
@@ -165,7 +193,7 @@ if { $mode eq "route" } {
         }
       }
     }
-    if { !$second_attempt && [llength $names] } {
+    if { $attempt < 3 && [llength $names] } {
       write_blocked $names
     }
     utl::error FLW 962 "last route stopped: $message"

@@ -23,6 +23,16 @@ source $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The partitions' scan_clk pins come off the scan_clk net here and go on a spine of their own
+# below, so that repair buffers only the net to the root muxes.
+set ::partition_scan_pins {}
+foreach iterm $::partition_clock_pins {
+  set scan_iterm [[$iterm getInst] findITerm scan_clk]
+  lappend ::partition_scan_pins $scan_iterm
+  utl::info FLW 980 "[[$iterm getInst] getName]/scan_clk taken off [[$scan_iterm getNet] getName]"
+  $scan_iterm disconnect
+}
+
 # scan_clk runs from its south pin to the root muxes of the top and of every partition, which
 # the tree builder left as one wire. This comes ahead of the spine, whose nets must keep the
 # buffers placed for them.
@@ -169,18 +179,14 @@ proc isolate_far_sinks { root limit } {
 isolate_far_sinks $cfg_trunk_net 40.0
 isolate_far_sinks $core_trunk_net 40.0
 
-# partition spine
+# partition spines
 # The eight core_clk pins are fed by a balanced tree of four levels that runs beside the
 # partition column: one buffer at the root mux, one at the column's middle, one for each half
 # and one for each pair of partitions. Every pin then sees the same wire length from the root.
-set pins {}
-foreach iterm $::partition_clock_pins {
-  set box [$iterm getBBox]
-  lappend pins [list $iterm [$box xMax] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-}
-set pins [lsort -integer -index 2 $pins]
-set spine_x [expr { [tcl::mathfunc::max {*}[lmap pin $pins { lindex $pin 1 }]] + round(1.5 * $dbu) }]
-
+# The scan_clk pins get a twin of it, fed from the core mux's scan input: over one long net with
+# a delay chain at each pin, they arrived at 281.4 to 384.7 ps at SS in shift against 331.2 to
+# 333.2 ps at the core_clk pins (run 024), while each partition is signed off with both pins on
+# one edge, and flat timing failed hold between the partitions' rx and core trees (-108 ps at FF).
 proc mean_y { items } {
   set sum 0
   foreach item $items {
@@ -189,21 +195,42 @@ proc mean_y { items } {
   expr { $sum / [llength $items] }
 }
 
-set trunk_net [add_buffer BUFx24_ASAP7_75t_L core_clk_spine_root $root_net $root_x [expr { $root_y + round(1.08 * $dbu) }]]
-set middle_net [add_buffer BUFx16f_ASAP7_75t_L core_clk_spine_middle $trunk_net $spine_x [mean_y $pins]]
-foreach half {0 1} {
-  set half_pins [lrange $pins [expr { 4 * $half }] [expr { 4 * $half + 3 }]]
-  set half_net [add_buffer BUFx12f_ASAP7_75t_L core_clk_spine_half$half $middle_net $spine_x [mean_y $half_pins]]
-  foreach pair {0 1} {
-    set pair_pins [lrange $half_pins [expr { 2 * $pair }] [expr { 2 * $pair + 1 }]]
-    set pair_net [add_buffer BUFx12f_ASAP7_75t_L core_clk_spine_pair[expr { 2 * $half + $pair }] $half_net \
-      $spine_x [mean_y $pair_pins]]
-    foreach pin $pair_pins {
-      [lindex $pin 0] connect $pair_net
-      utl::info FLW 960 "[[[lindex $pin 0] getInst] getName]/core_clk on [$pair_net getName]"
+proc pin_places { iterms } {
+  set pins {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    lappend pins [list $iterm [$box xMax] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+  lsort -integer -index 2 $pins
+}
+
+proc build_spine { label input_net iterms x root_x root_y } {
+  set pins [pin_places $iterms]
+  set trunk_net [add_buffer BUFx24_ASAP7_75t_L ${label}_root $input_net $root_x $root_y]
+  set middle_net [add_buffer BUFx16f_ASAP7_75t_L ${label}_middle $trunk_net $x [mean_y $pins]]
+  foreach half {0 1} {
+    set half_pins [lrange $pins [expr { 4 * $half }] [expr { 4 * $half + 3 }]]
+    set half_net [add_buffer BUFx12f_ASAP7_75t_L ${label}_half$half $middle_net $x [mean_y $half_pins]]
+    foreach pair {0 1} {
+      set pair_pins [lrange $half_pins [expr { 2 * $pair }] [expr { 2 * $pair + 1 }]]
+      set pair_net [add_buffer BUFx12f_ASAP7_75t_L ${label}_pair[expr { 2 * $half + $pair }] $half_net \
+        $x [mean_y $pair_pins]]
+      foreach pin $pair_pins {
+        [lindex $pin 0] connect $pair_net
+        utl::info FLW 960 "[[[lindex $pin 0] getInst] getName]/[[[lindex $pin 0] getMTerm] getName] on [$pair_net getName]"
+      }
     }
   }
 }
+
+set pins [pin_places $::partition_clock_pins]
+set spine_x [expr { [tcl::mathfunc::max {*}[lmap pin $pins { lindex $pin 1 }]] + round(1.5 * $dbu) }]
+build_spine core_clk_spine $root_net $::partition_clock_pins $spine_x $root_x [expr { $root_y + round(1.08 * $dbu) }]
+set scan_source [[[$block findInst u_core_clk_mux.u_mux] findITerm B1] getNet]
+utl::info FLW 979 "scan_clk spine fed from [$scan_source getName], the core mux's scan input"
+# its buffers stand 4 um east of their twins
+build_spine scan_clk_spine $scan_source $::partition_scan_pins [expr { $spine_x + round(4.0 * $dbu) }] \
+  [expr { $root_x + round(4.0 * $dbu) }] [expr { $root_y + round(1.08 * $dbu) }]
 detailed_placement
 estimate_parasitics -placement
 
@@ -278,6 +305,32 @@ proc delay_chain { label loads target sinks } {
   }
   utl::info FLW 964 [format "%s: %d delay buffers, registers' mean arrival %.1f ps for a target of %.1f ps" \
     $label $count $arrival $target]
+  return $count
+}
+
+# A chain stops within half a buffer's delay of its target. Its last buffer then takes the drive
+# strength that brings the sinks' mean arrival nearest to the target.
+proc tune_chain { label count target sinks } {
+  if { $count == 0 } {
+    return
+  }
+  set block [ord::get_db_block]
+  set inst [$block findInst ${label}_delay[expr { $count - 1 }]]
+  set best_master [[$inst getMaster] getName]
+  set best [expr { abs([mean_arrival $sinks] - $target) }]
+  foreach size {2 3 4 4f 5 6f 8 10 12f} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_L]
+    estimate_parasitics -placement
+    set error [expr { abs([mean_arrival $sinks] - $target) }]
+    if { $error < $best } {
+      set best $error
+      set best_master BUFx${size}_ASAP7_75t_L
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best_master]
+  estimate_parasitics -placement
+  utl::info FLW 981 [format "%s: last buffer %s, sinks' mean arrival %.1f ps for a target of %.1f ps" \
+    $label $best_master [mean_arrival $sinks] $target]
 }
 
 # The cfg_clk tree reaches the register file at the north edge from a divider at the south
@@ -371,11 +424,9 @@ set core_shift [mean_arrival $core_registers]
 foreach {clock registers scan_input} $shift_groups {
   delay_chain ${clock}_scan_leg [list $scan_input] $core_shift $registers
 }
-foreach iterm $::partition_clock_pins {
-  set lane [[$iterm getInst] getName]
-  delay_chain ${lane}_scan_clk [list [[$iterm getInst] findITerm scan_clk]] \
-    [mean_arrival [get_pins $lane/core_clk]] [get_pins $lane/scan_clk]
-}
+set scan_chain [delay_chain scan_clk_spine [list [[$block findInst scan_clk_spine_root] findITerm A]] \
+  [mean_arrival [get_pins u_lane*/core_clk]] [get_pins u_lane*/scan_clk]]
+tune_chain scan_clk_spine $scan_chain [mean_arrival [get_pins u_lane*/core_clk]] [get_pins u_lane*/scan_clk]
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 estimate_parasitics -placement

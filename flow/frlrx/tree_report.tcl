@@ -46,3 +46,13 @@ arrival_spread "rate-buffer SRAM clk" [get_pins u_port*.u_rate_buffer.u_bank*.u_
 foreach clock {core_clk cfg_clk pix_clk0 pix_clk1} {
   arrival_spread "$clock registers" [register_clock_pins $clock]
 }
+
+# in shift, each partition's scan_clk pin against its core_clk pin
+set_case_analysis 1 [get_ports test_mode]
+foreach lane {0 1 2 3 4 5 6 7} {
+  set scan [get_property [get_pins u_lane$lane/scan_clk] arrival_max_rise]
+  set core [get_property [get_pins u_lane$lane/core_clk] arrival_max_rise]
+  utl::info FLW 982 [format "shift: u_lane%d scan_clk %.1f ps, core_clk %.1f ps, apart %.1f ps" $lane $scan $core \
+    [expr { $scan - $core }]]
+}
+set_case_analysis 0 [get_ports test_mode]
