@@ -1,6 +1,14 @@
 023 frl_lane: last route after the ECO, whole sign-off run, SIGNOFF PASS
 =========================================================================
 
+.. note::
+
+   The commits that this record names (``36c4a25, b329bac``) were made on a machine that was replaced
+   before they landed. Their changes, with those made after them, landed in commits ``269be63``
+   to ``6f5477a``; the databases of this run went with the machine, and the run is made again
+   from a clean checkout as run 025.
+
+
 Run 021's ECO left sign-off's routing check with 15 corner-spacing markers on M2, 49 on M3 and
 one short. Each ECO session routes only the nets that it changed and holds every other net as
 special wiring, and the router checks no corner spacing between its own new wires and special

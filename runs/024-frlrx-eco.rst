@@ -1,6 +1,14 @@
 024 frlrx: ECO to its end on run 022's routed top, sign-off and flat timing
 ===========================================================================
 
+.. note::
+
+   The commits that this record names (``36c4a25 to 05a36dd, f7c55ee``) were made on a machine that was replaced
+   before they landed. Their changes, with those made after them, landed in commits ``269be63``
+   to ``6f5477a``; the databases of this run went with the machine, and the run is made again
+   from a clean checkout as run 025.
+
+
 The ECO ran on run 022's routed top (commit ``916c196``) with the partition's views of run 021,
 whose LEF is that of run 023. Its Liberty differs from that of run 020, on which the top was
 built: the first entries of the clock-to-output tables moved by -2.8 ps on average at SS.
