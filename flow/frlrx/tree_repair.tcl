@@ -16,15 +16,9 @@ set cfg_tree_loads [tree_loads $cfg_net]
 
 $::divider_clock_pin connect $root_net
 utl::info FLW 943 "[[$::divider_clock_pin getInst] getName]/CLK on [$root_net getName]"
-# Port delays count from the registers' mean clock arrival, which exists only now.
-delete_clock [get_clocks cfg_clk_tree]
-set ::clock_tree_built 1
-source $::env(BLOCK_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
 # The partitions' scan_clk pins come off the scan_clk net here and go on a spine of their own
-# below, so that repair buffers only the net to the root muxes.
+# below, so that repair buffers only the net to the root muxes. This comes before the
+# parasitics are estimated, which a later change of a net's pins would leave inconsistent.
 set ::partition_scan_pins {}
 foreach iterm $::partition_clock_pins {
   set scan_iterm [[$iterm getInst] findITerm scan_clk]
@@ -32,6 +26,13 @@ foreach iterm $::partition_clock_pins {
   utl::info FLW 980 "[[$iterm getInst] getName]/scan_clk taken off [[$scan_iterm getNet] getName]"
   $scan_iterm disconnect
 }
+
+# Port delays count from the registers' mean clock arrival, which exists only now.
+delete_clock [get_clocks cfg_clk_tree]
+set ::clock_tree_built 1
+source $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # scan_clk runs from its south pin to the root muxes of the top and of every partition, which
 # the tree builder left as one wire. This comes ahead of the spine, whose nets must keep the
