@@ -136,45 +136,92 @@ utl::info FLW 975 "cfg_clk tree: $swapped buffers in SLVT"
 # far sinks
 # Sink clustering left the cfg_phase flop, beside its north pin, on a leaf whose other
 # registers sit 110 um further south, and its clock pin's slew was 98 ps at TT against 60 ps
-# (run 016). A register more than 40 um from its leaf buffer moves to a copy of that buffer
-# beside it, fed from the same parent net.
+# (run 016). A sink more than 40 um from its leaf buffer moves to a copy of that buffer beside
+# it, fed from the same parent net. Far sinks within 40 um of one another share a copy: one copy
+# for all of a leaf's far sinks stood between sinks far apart and drove 100 ps edges (trial on
+# placed partition views). Leaves that clock only clock gates count too: one of them gave a
+# parser's gate 90 ps at TT in that trial.
+proc clock_leaf_nets { root } {
+  set leaves {}
+  set pending [list $root]
+  while { $pending != {} } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set clocks_sink 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [is_clock_buffer $inst] } {
+        set output [[$inst findITerm Y] getNet]
+        if { $output != "NULL" } {
+          lappend pending $output
+        }
+      } elseif { [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK" } {
+        set clocks_sink 1
+      }
+    }
+    if { $clocks_sink } {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
 proc isolate_far_sinks { root limit } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set index 0
-  foreach net [register_leaf_nets $root] {
+  foreach net [clock_leaf_nets $root] {
     set driver [leaf_driver $net]
     if { $driver == "NULL" } {
       continue
     }
     lassign [$driver getLocation] x0 y0
-    set far {}
+    # far sinks in groups: each joins the first group whose first sink is within the limit
+    set groups {}
     foreach iterm [$net getITerms] {
       if { ![$iterm isInputSignal] || [is_clock_buffer [$iterm getInst]] } {
         continue
       }
       lassign [[$iterm getInst] getLocation] x y
-      if { abs($x - $x0) + abs($y - $y0) > $limit * $dbu } {
-        lappend far $iterm
+      if { abs($x - $x0) + abs($y - $y0) <= $limit * $dbu } {
+        continue
+      }
+      set placed 0
+      for { set index 0 } { $index < [llength $groups] } { incr index } {
+        lassign [lindex $groups $index 0] gx gy
+        if { abs($x - $gx) + abs($y - $gy) <= $limit * $dbu } {
+          lset groups $index [concat [lindex $groups $index] [list $iterm]]
+          set placed 1
+          break
+        }
+      }
+      if { !$placed } {
+        lappend groups [list [list $x $y] $iterm]
       }
     }
-    if { $far == {} } {
-      continue
-    }
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $far {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
     set parent [[$driver findITerm A] getNet]
-    set name [string map {\\ {} . _ [ _ ] _} [$driver getName]]_far
-    set far_net [add_buffer [[$driver getMaster] getName] $name $parent \
-      [expr { $sum_x / [llength $far] }] [expr { $sum_y / [llength $far] }]]
-    move_loads $far $far_net
-    utl::info FLW 976 "[llength $far] registers of [$net getName] moved to $name"
-    incr index
+    set number 0
+    foreach group $groups {
+      set far [lrange $group 1 end]
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $far {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set name [string map {\\ {} . _ [ _ ] _} [$driver getName]]_far
+      if { $number > 0 } {
+        append name $number
+      }
+      set far_net [add_buffer [[$driver getMaster] getName] $name $parent \
+        [expr { $sum_x / [llength $far] }] [expr { $sum_y / [llength $far] }]]
+      move_loads $far $far_net
+      utl::info FLW 976 "[llength $far] sinks of [$net getName] moved to $name"
+      incr number
+    }
   }
 }
 isolate_far_sinks $cfg_trunk_net 40.0
