@@ -36,7 +36,9 @@ orfs_sdc = $(BUILD)/$(1)/$(1).sdc
 PLACE_CORES := 4
 ROUTE_CORES := 8
 stage_cores = $(if $(filter synth floorplan place,$(1)),$(PLACE_CORES),$(ROUTE_CORES))
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own make runs serially (-j1): its stages make files that no rule names, and under a
+# parallel make a stage went looking for one before it existed.
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(call stage_cores,$(2)) \
   SDC_FILE=$(call orfs_sdc,$(1)) RTL_DIRS="$($(1)_rtl)" \
   DONT_USE_CELLS="$(if $(filter synth,$(2)),$(dont_use_synth),$(dont_use_pnr))"
