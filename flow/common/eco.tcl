@@ -260,9 +260,138 @@ proc bare_scan_ports { block } {
   return $bare_ports
 }
 
+# clock slew
+# Sign-off holds every clock pin's slew to 60 ps at TT. Repair buffers no clock net, and after
+# the top's ECO one leaf below a pixel FIFO entry's clock gate gave its registers 62.9 ps (run
+# 024). In the typical sessions each clock net whose sinks read over ECO_CLOCK_SLEW_PS (the top
+# sets 54 ps) gets a second driver: where the leaf buffer's own input is slow, its parent net is
+# split and the farther half of the parent's loads goes to a copy of the parent's driver; else
+# the leaf net is split so.
+set clock_slew_limit [expr { [info exists ::env(ECO_CLOCK_SLEW_PS)] ? $::env(ECO_CLOCK_SLEW_PS) : 0 }]
+proc clock_sink_pin { iterm } {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
+    return ""
+  }
+  if { [$master isBlock] } {
+    set name [[$iterm getMTerm] getName]
+    return [expr { [get_property [get_pins [$inst getName]/$name] is_clock] ? $name : "" }]
+  }
+  if { [regexp {^(SDF|DFF|ICG|DLL)} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK" } {
+    return CLK
+  }
+  return ""
+}
+
+proc pin_slew { inst_name pin_name } {
+  set pin [get_pins $inst_name/$pin_name]
+  expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }
+}
+
+# clock nets whose sinks read over the limit, with their worst sink slew
+proc slow_clock_nets { limit } {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set name [clock_sink_pin $iterm]
+      if { $name eq "" } {
+        continue
+      }
+      set slew [pin_slew [$inst getName] $name]
+      set net [[$iterm getNet] getName]
+      if { $slew > $limit && (![dict exists $nets $net] || [dict get $nets $net] < $slew) } {
+        dict set nets $net $slew
+      }
+    }
+  }
+  return $nets
+}
+
+# The net's loads are split at the median along the longer side of their box, and the half
+# farther from the driver goes to a copy of the driver placed at that half's centre.
+proc split_clock_net { net } {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+    return 0
+  }
+  set inst [$driver getInst]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if { [llength $loads] < 2 } {
+    return 0
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr { [llength $loads] / 2 }]
+  lassign [$inst getLocation] dx dy
+  set low [lrange $loads 0 [expr { $half - 1 }]]
+  set high [lrange $loads $half end]
+  set d [expr { $axis == 1 ? $dx : $dy }]
+  set far [expr { abs([lindex $low 0 $axis] - $d) > abs([lindex $high end $axis] - $d) ? $low : $high }]
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    incr sum_x [lindex $load 1]
+    incr sum_y [lindex $load 2]
+  }
+  set name [unique_name $block clock_split_]
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach load $far {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $copy_net
+  }
+  $copy setLocation [expr { $sum_x / [llength $far] }] [expr { $sum_y / [llength $far] }]
+  $copy setPlacementStatus PLACED
+  utl::info FLW 984 "[$net getName]: [llength $far] of [llength $loads] loads moved to $name"
+  return 1
+}
+
+proc repair_clock_slew { limit } {
+  set block [ord::get_db_block]
+  set split {}
+  dict for {name slew} [slow_clock_nets $limit] {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set target $net
+    set input [[$driver getInst] findITerm A]
+    if { $input != "NULL" && [pin_slew [[$driver getInst] getName] A] > $limit } {
+      set target [$input getNet]
+    }
+    if { [lsearch -exact $split [$target getName]] < 0 } {
+      utl::info FLW 985 [format "%s: sinks at %.1f ps, %s split" $name $slew [$target getName]]
+      if { [split_clock_net $target] } {
+        lappend split [$target getName]
+      }
+    }
+  }
+  return [llength $split]
+}
+
 lassign [report_misses before] setup_failing hold_failing electrical
 set bare_ports [bare_scan_ports $block]
-if { $setup_failing + $hold_failing + $electrical + [llength $bare_ports] == 0 } {
+set clock_slew_nets 0
+if { $corner eq "typical" && $clock_slew_limit > 0 } {
+  set clock_slew_nets [dict size [slow_clock_nets $clock_slew_limit]]
+  utl::info FLW 986 "$mode $corner: $clock_slew_nets clock nets with sinks over $clock_slew_limit ps"
+}
+if { $setup_failing + $hold_failing + $electrical + [llength $bare_ports] + $clock_slew_nets == 0 } {
   # the copy takes the time of its writing, so that a stopped ECO does not run this session again
   utl::info FLW 953 "no miss in $mode at $corner, the database is passed on unchanged"
   file copy -force $input $output
@@ -370,6 +499,10 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
     }
     utl::info FLW 961 "$pin mended by $name"
   }
+}
+
+if { $clock_slew_nets } {
+  utl::info FLW 987 "$mode $corner: [repair_clock_slew $clock_slew_limit] clock nets split"
 }
 
 # Only new and resized cells move. Every other cell is locked while the new ones are legalized.
