@@ -766,5 +766,9 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef [file rootname $output].spef
 read_spef [file rootname $output].spef
 report_misses after
+if { $corner eq "typical" && $clock_slew_limit > 0 } {
+  set slow [slow_clock_nets $clock_slew_limit]
+  utl::info FLW 988 "after $mode $corner: [dict size $slow] clock nets with sinks over $clock_slew_limit ps[expr { [dict size $slow] ? [format {, worst %.1f ps} [tcl::mathfunc::max {*}[dict values $slow]]] : {} }]"
+}
 utl::info FLW 955 [format "%s %s: round took %.1f min, %.1f of them in routing" $mode $corner \
   [expr { ([clock seconds] - $started) / 60.0 }] [expr { ($routed - $repaired) / 60.0 }]]
