@@ -81,8 +81,11 @@ $(eval $(call stage_rule,frl_lane,finish,route))
 # with markers, or stops with DRT-1231, names the held nets in the way and runs a second time;
 # the last route runs a third time, on the whole block's guides, when its second attempt stops.
 # A session whose database is newer than its input is not run again, so that a stopped ECO
-# goes on from the last session it saved. The last session routes the whole block once more,
-# to repair the corner spacing that the router does not check against held wires.
+# goes on from the last session it saved. The sessions run a copy of the ECO script taken when
+# the ECO starts: OpenROAD reads a script as it runs it, and a session whose script was edited
+# under it went on into the new text and failed (run 025). The last session routes the whole
+# block once more, to repair the corner spacing that the router does not check against held
+# wires.
 frl_lane_eco := $(BUILD)/frl_lane/results/asap7/frl_lane/eco
 # both passes over every mode and corner, with each pass's hold margin, then the last route
 eco_sessions = $(foreach margin,$(1) $(2),$(foreach mode,shift func,$(foreach corner,fast typical slow,$(mode):$(corner):$(margin)))) \
@@ -92,6 +95,7 @@ frl_lane_eco_typical := $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
 .PHONY: frl_lane-eco
 frl_lane-eco: frl_lane-finish
 	mkdir -p $(frl_lane_eco)
+	cp flow/common/eco.tcl $(frl_lane_eco)/eco_script.tcl
 	input=$(call orfs_results,frl_lane)/6_final.odb; number=0; \
 	for session in $(frl_lane_eco_sessions); do \
 	  set -- $$(echo $$session | tr : ' '); number=$$((number + 1)); \
@@ -100,7 +104,7 @@ frl_lane-eco: frl_lane-finish
 	  blocked=$(BUILD)/frl_lane/objects/asap7/frl_lane/eco/6_eco_$${number}_$$1_$$2_blocked.txt; \
 	  rm -f $$blocked; \
 	  for attempt in 1 2 3; do \
-	    $(call orfs,frl_lane,finish) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+	    $(call orfs,frl_lane,finish) FLOW_VARIANT=eco run RUN_SCRIPT=$(frl_lane_eco)/eco_script.tcl \
 	      RUN_LOG_NAME_STEM=eco_$${number}_$$1_$$2_$$attempt CORNERS=$$2 TYPICAL_LIB_FILES='$(frl_lane_eco_typical)' \
 	      ECO_MODE=$$1 ECO_HOLD_MARGIN=$$3 ECO_ATTEMPT=$$attempt ECO_INPUT=$$input ECO_OUTPUT=$$output && break; \
 	    test $$attempt = 1 -a -f $$blocked || test $$attempt = 2 -a $$1 = route || exit 1; \
@@ -251,6 +255,7 @@ frlrx_eco_typical := $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $$(PARTITION_DIR)
 .PHONY: frlrx-eco
 frlrx-eco: frlrx-finish
 	mkdir -p $(frlrx_eco)
+	cp flow/common/eco.tcl $(frlrx_eco)/eco_script.tcl
 	input=$(call orfs_results,frlrx)/6_final.odb; number=0; \
 	for session in $(frlrx_eco_sessions); do \
 	  set -- $$(echo $$session | tr : ' '); number=$$((number + 1)); \
@@ -259,7 +264,7 @@ frlrx-eco: frlrx-finish
 	  blocked=$(BUILD)/frlrx/objects/asap7/frlrx/eco/6_eco_$${number}_$$1_$$2_blocked.txt; \
 	  rm -f $$blocked; \
 	  for attempt in 1 2 3; do \
-	    $(frlrx_eco_orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+	    $(frlrx_eco_orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(frlrx_eco)/eco_script.tcl \
 	      RUN_LOG_NAME_STEM=eco_$${number}_$$1_$$2_$$attempt CORNERS=$$2 TYPICAL_LIB_FILES='$(frlrx_eco_typical)' \
 	      ECO_RELEASE_PORTS='rx_data* rx_rst_n*' ECO_CLOCK_SLEW_PS=54 \
 	      ECO_MODE=$$1 ECO_HOLD_MARGIN=$$3 ECO_ATTEMPT=$$attempt ECO_INPUT=$$input ECO_OUTPUT=$$output && break; \
