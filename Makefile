@@ -267,6 +267,7 @@ frlrx-eco: frlrx-finish
 	    $(frlrx_eco_orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(frlrx_eco)/eco_script.tcl \
 	      RUN_LOG_NAME_STEM=eco_$${number}_$$1_$$2_$$attempt CORNERS=$$2 TYPICAL_LIB_FILES='$(frlrx_eco_typical)' \
 	      ECO_RELEASE_PORTS='rx_data* rx_rst_n*' ECO_CLOCK_SLEW_PS=54 \
+	      ECO_MIN_VIEWS=$(abspath $(frlrx_eco_partition))/frl_lane_$${2}_min.lib \
 	      ECO_MODE=$$1 ECO_HOLD_MARGIN=$$3 ECO_ATTEMPT=$$attempt ECO_INPUT=$$input ECO_OUTPUT=$$output && break; \
 	    test $$attempt = 1 -a -f $$blocked || test $$attempt = 2 -a $$1 = route || exit 1; \
 	  done; \

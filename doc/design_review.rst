@@ -6,7 +6,7 @@ The architecture was reviewed twice before design work, and once more after
 the first full pass to GDS. Each finding was shown with a failing case, and
 the specification carries every fix. The first review gave DR1 to DR11, the
 second R2-1 to R2-5, and the review of the changes after the first full pass
-DR12 to DR15. Rows I-1 to I-10 are faults found later by synthesis, the
+DR12 to DR15. Rows I-1 to I-12 are faults found later by synthesis, the
 floorplan, the flow, the testbench and sign-off, kept in the same form.
 
 A status of "passes" for a testbench run means that the run passes on RTL at
@@ -349,7 +349,36 @@ Findings
      - fails on run 024: -80.5 / -98.0 / -108.0 ps at SS / TT / FF inside
        ``u_lane4`` (-239.5 ps inside ``u_lane7`` on run 016). At SS in
        ``shift`` the eight ``scan_clk`` pins arrive at 281.4 to 384.7 ps and
-       the ``core_clk`` pins at 331.2 to 333.2 ps (``u_lane4`` 51.9 ps apart)
+       the ``core_clk`` pins at 331.2 to 333.2 ps (``u_lane4`` 51.9 ps apart).
+       The top's tree now feeds the ``scan_clk`` pins from a twin of the
+       ``core_clk`` spine with one tuned delay chain: at its tree stage
+       (run 026, placement estimate, SS) each partition's pins lie -1.2 to
+       +0.6 ps apart in ``shift``
+   * - I-11
+     - The partition's Liberty views give each output one clock-to-output
+       arc, which follows the longest path. At FF on the routed partition
+       (run 025, before its ECO) the arcs lie 9 to 25 ps above the shortest
+       path of the partition's own netlist and parasitics (``lane_status[0]``
+       298.7 ps against 273.4 ps, ``reg_rdata[31]`` 212.7 ps against 195.5
+       ps), so the top reads hold from a partition output better than flat
+       timing does.
+     - high
+     - Hold margin for the partition outputs where it is cheapest: a larger
+       minimum output delay in the partition's constraints, so that its own
+       ECO pads those paths within its 8% share, or an early derate on the
+       partitions in the top's hold repair, within the top's 10% share.
+     - flat timing in ``func`` at TT and FF
+     - fails on run 024 (-7.8 ps at TT, -23.3 ps at FF at the partition
+       boundary); not mended yet
+   * - I-12
+     - OpenROAD reads a script as it runs it. An edit of the ECO script
+       while a session ran made the session go on into the new text, and it
+       failed after writing its result (run 025).
+     - medium
+     - The ECO's sessions run a copy of the script taken when the ECO
+       starts.
+     - the partition's ECO of run 025
+     - the ECO went on from its first session once restarted
 
 Tests and runs
 ==============

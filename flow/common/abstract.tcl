@@ -25,3 +25,33 @@ set corner [lindex $::env(CORNERS) 0]
 file mkdir $::env(ABSTRACT_DIR)
 write_timing_model -scene $corner $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
+
+# minimum-delay view
+# A view gives each output one clock-to-output arc, which follows the longer paths: at FF on the
+# routed partition the arcs lay 9 to 25 ps above the shortest path of the partition's own
+# netlist and parasitics, so the top read hold from a partition output better than flat timing
+# did. A routed source also gets a view for minimum delays, whose output arcs are shifted to the
+# shortest path's arrival at this session's output load, read without the early derate that the
+# top applies to the view again. The top's ECO reads it with read_liberty -min.
+if { [file exists $spef] } {
+  set_timing_derate -early 1.0
+  set load 5.0
+  set_load $load [all_outputs]
+  set lines {}
+  foreach port [all_outputs] {
+    foreach clock [all_clocks] {
+      tee -variable text -quiet [list report_checks -path_delay min -from $clock -to $port -format full]
+      if { [regexp {\n\s+\S+\s+(\S+)\s+[\^v]\s+\S+\s+\(out\)} $text -> arrival] } {
+        set source [get_full_name [lindex [get_property $clock sources] 0]]
+        lappend lines [format "%s %s %s %s" [get_full_name $port] $source $arrival $load]
+      }
+    }
+  }
+  set arrivals $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_${corner}_min.arrivals
+  set channel [open $arrivals w]
+  puts $channel [join $lines \n]
+  close $channel
+  exec python3 $::env(PROJECT_DIR)/scripts/min_view.py $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.lib $arrivals \
+    $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_${corner}_min.lib
+  utl::info FLW 989 "minimum-delay view: [llength $lines] clock-to-output arcs"
+}

@@ -58,6 +58,17 @@ suppress_message STA 1212
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty [ungated_library $library]
 }
+# The partitions' minimum-delay views (flow/common/abstract.tcl) give hold repair the shortest
+# clock-to-output paths, which the views themselves read 3 to 25 ps longer at FF (run 025).
+if { [info exists ::env(ECO_MIN_VIEWS)] } {
+  foreach library $::env(ECO_MIN_VIEWS) {
+    if { ![file exists $library] } {
+      utl::error FLW 990 "minimum-delay view $library not found"
+    }
+    read_liberty -min $library
+    utl::info FLW 991 "$library read for minimum delays"
+  }
+}
 
 read_db $input
 source $::env(LAYER_PARASITICS_FILE)
