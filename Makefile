@@ -397,6 +397,8 @@ $(handoff)/frlrx/frlrx_%.lib: $(frlrx_eco)/6_final.odb $(frlrx_eco)/6_final.spef
 	  CORNERS=$* ABSTRACT_SOURCE=6_final ABSTRACT_SDC=$(abspath $(frlrx_sdc)) ABSTRACT_DIR=$(handoff)/frlrx
 
 $(handoff)/frl_lane/frl_lane.lef: $(handoff)/frl_lane/frl_lane_slow.lib
+# the minimum-delay views come from the same session as each corner's view
+$(foreach corner,$(handoff_corners),$(eval $(handoff)/frl_lane/frl_lane_$(corner)_min.lib: $(handoff)/frl_lane/frl_lane_$(corner).lib ;))
 $(handoff)/frlrx/frlrx.lef: $(handoff)/frlrx/frlrx_slow.lib
 
 # The top's constraints of each mode, written flat on the final database with every corner
@@ -422,7 +424,8 @@ $(handoff_check)/%.checked: $(handoff)/frlrx/frlrx.%.sdc $(handoff)/frlrx/frlrx.
 
 handoff_files := $(foreach level,frl_lane frlrx,$(handoff)/$(level)/$(level).v $(handoff)/$(level)/$(level).gds \
   $(handoff)/$(level)/$(level).lef $(foreach corner,$(handoff_corners),$(handoff)/$(level)/$(level)_$(corner).lib \
-  $(handoff)/$(level)/$(level)_$(corner).spef)) $(handoff)/frlrx/frlrx.func.sdc $(handoff)/frlrx/frlrx.shift.sdc
+  $(handoff)/$(level)/$(level)_$(corner).spef)) $(handoff)/frlrx/frlrx.func.sdc $(handoff)/frlrx/frlrx.shift.sdc \
+  $(foreach corner,$(handoff_corners),$(handoff)/frl_lane/frl_lane_$(corner)_min.lib)
 
 .PHONY: handoff handoff-broken
 handoff: $(handoff_files) $(handoff_check)/func.checked $(handoff_check)/shift.checked

@@ -24,6 +24,8 @@ VIEWS = {
         ("frl_lane.lef", "abstract: rx pins on M4 west, other pins on M6 east, VDD and VSS on the M6 straps, "
                          "obstruction M1 to M6"),
         *[(f"frl_lane_{corner}.lib", f"timing model at {CORNER_NAMES[corner]}") for corner in CORNERS],
+        *[(f"frl_lane_{corner}_min.lib", f"timing model at {CORNER_NAMES[corner]} with the outputs' shortest "
+                                         f"clock-to-output paths, for hold (read_liberty -min)") for corner in CORNERS],
         ("frl_lane.v", "netlist after the ECO, scan stitched"),
         *[(f"frl_lane_{corner}.spef", f"parasitics for {CORNER_NAMES[corner]}") for corner in CORNERS],
         ("frl_lane.gds", "layout after the ECO"),
@@ -53,6 +55,11 @@ The top's timing model relates arcs only to clocks defined on ports. The AXI4-Li
 cfg_phase, which run on the internal cfg_clk, have arcs on scan_clk only, and ports that several
 clocks capture (core_rst_n, pix_rst_n0, scan_en) are checked against one of them. Time those
 ports with the flat constraints on the top's netlist and SPEF.
+
+A timing model gives each output one clock-to-output arc, which follows the longer paths. The
+partition's *_min.lib copies shift each output's arcs to its shortest path, measured on the
+partition's netlist and parasitics without the early derate; read them with read_liberty -min
+so that hold at the partition's outputs is not read better than the netlist gives it.
 
 The SRAM cells of the GDS files are empty, since the kit's SRAMs have no layout. The chip
 replaces them with real macros of the same outline and pins.
