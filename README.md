@@ -12,19 +12,22 @@ The design is specified in [doc/specification.rst](doc/specification.rst), its p
 The picture shows the routed top of run 024 after its ECO: the eight partitions in the west column, the
 port-buffer strip along the west edge, and the two rate-buffer SRAM pairs in the east region.
 
-**The design is not signed off.** The partition is signed off: its whole sign-off run on its final pins and
-balanced clock gates, after its ECO and one last plain route that cleared the ECO's spacing markers, is SIGNOFF PASS (run 023,
-commit b329bac), and its own scripts pass (skew 46.6 ps of its 60 ps share at SS, insertion 312.2 ps of 350 ps,
-hold buffers 3.6%, scan shift of its four chains). The top (run 024, commit f7c55ee) went through its ECO, one
-mode and one corner a session, and passes 26 of sign-off's checks, setup and hold in both modes at every corner
-among them (setup +26.1 ps at SS, hold +1.3 ps at FF), with hold buffers at 9.90% of its 10% share. Its whole run is
-SIGNOFF FAIL: 137 corner-spacing markers that the ECO's routing against held wires left (sign-off's routing check;
-the kit's DRC deck finds 115 of that kind in the windows it drew), since the last plain route that repaired them on the partition stops on the top at a
-flop pin without access (DRT-1231), and 7 clock pins at 62.9 ps of slew at TT against 60 ps. Flat timing across the
-hierarchy meets insertion, skew and the `cfg_clk` insertion (385.9 ps at SS) but misses hold in `shift` inside a
-partition by up to 108 ps, where the top delivers a partition's `scan_clk` and `core_clk` pins apart, and in func at
-the partition boundary at TT and FF. `make signoff` has not yet been run from a clean checkout. The open items, each
-with its figure and cause, are in [signoff/pending](signoff/pending).
+**The design is not signed off.** The partition is signed off: rebuilt from its sources on an empty build
+folder, through its ECO and last route, its whole sign-off run is SIGNOFF PASS (run 025, sign-off on
+commit b2b4e2f; setup +149.1 ps at SS, hold +8.5 ps at FF), and its own scripts pass (skew 46.6 ps of its 60 ps
+share at SS, insertion 312.6 ps of 350 ps, hold buffers 3.82%, scan shift of its four chains). The top was rebuilt
+on the routed partition's views with its `scan_clk` pins on a spine of their own (run 026): routed with no marker,
+setup +122.7 ps at SS in the flow's report before its ECO, its ECO running when this was written. The top's
+sign-off figures below are those of run 024, whose databases went with the machine that held them: 26 of
+sign-off's checks passed, and the whole run was SIGNOFF FAIL on 137 corner-spacing markers that the ECO's routing
+against held wires left, since the last plain route stopped on a pin without access (DRT-1231); 7 clock pins had
+62.9 ps of slew at TT against 60 ps. Flat timing across the hierarchy on run 024 missed hold in `shift` inside a
+partition (up to 108 ps, where the top delivered a partition's `scan_clk` and `core_clk` pins apart; run 026's
+tree puts them within 1.2 ps at its tree stage) and in func at the partition boundary at TT and FF (the partition's
+views read its outputs' shortest paths 3 to 25 ps long; the top's ECO now reads minimum-delay views for hold).
+`make signoff` was started on an empty build folder (commit 2184252) and stopped at the top's floorplan on a
+parallel-make fault that is now mended; its stages were then run on by their own targets (runs 025 and 026). The
+open items, each with its figure and cause, are in [signoff/pending](signoff/pending).
 
 RTL freeze is declared on the RTL of commit 5fa8db8, which `rtl/` has kept since. The whole sign-off runs of both
 levels called for no change to the RTL: every miss since has been one of layout, clock structure, hold repair or
@@ -44,26 +47,26 @@ both levels' netlists and extracted parasitics.
 | Lane rate | at least 12 Gbps | 12.003 Gbps | testbench `workload` |
 | Port pixel rate | at least 1,188 Mpixel/s | 1,188.001 Mpixel/s | testbench `workload` |
 | Correction latency | at most 16 core cycles | 12 cycles, measured by the testbench at the pins of a copy of each lane, on the RTL (sign-off's bench check) and on the partition's two netlists (sign-off's gatesim on a configuration listing only this run, see tests/README.md) | testbench `latency`, run 024 (commit f7c55ee) |
-| Mutants caught, partition | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 with the partition's pin bench | run 023 |
+| Mutants caught, partition | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 with the partition's pin bench | run 025 |
 | Mutants caught, top | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | run 024 |
-| Setup at SS, partition | no negative slack | +180.3 ps (sign-off) | run 023 |
-| Hold at SS / TT / FF, partition, func | no negative slack | +14.9 / +14.0 / +9.5 ps (sign-off) | run 023 |
-| Hold at SS / TT / FF, partition, shift | no negative slack | +14.9 / +14.0 / +6.7 ps (sign-off) | run 023 |
+| Setup at SS, partition | no negative slack | +149.1 ps (sign-off) | run 025 |
+| Hold at SS / TT / FF, partition, func | no negative slack | +14.5 / +13.5 / +8.5 ps (sign-off) | run 025 |
+| Hold at SS / TT / FF, partition, shift | no negative slack | +14.5 / +13.5 / +8.5 ps (sign-off) | run 025 |
 | Setup at SS, top | no negative slack | +26.1 ps in func (sign-off), +33.0 ps by flat timing | run 024 |
 | Hold, top | no negative slack | func +17.7 / +8.4 / +1.3 ps, shift +14.0 / +13.1 / +1.3 ps at SS / TT / FF (sign-off, partitions by their views); flat timing: func +2.0 / -7.8 / -23.3 ps, shift -80.5 / -98.0 / -108.0 ps inside `u_lane4` | run 024 |
-| Hold buffers, partition | at most 8% of cell area | 3.6% (1,450 cells, 106 um2) | run 023 |
+| Hold buffers, partition | at most 8% of cell area | 3.82% (1,443 cells, 111.8 um2) | run 025 |
 | Hold buffers, top | at most 10% of cell area | 9.90% (6,527 cells, 504.1 um2: 5,556 BUFx2 before the ECO and 971 HB4xp67 delay cells in it) | run 024 |
-| core_clk skew inside the partition | 60 ps share (80 ps per domain) | 46.6 ps at SS, 43.5 at TT, 46.0 at FF | run 023 |
-| core_clk insertion inside the partition | at most 350 ps | 312.2 ps at SS, 243.7 at TT, 206.0 at FF | run 023 |
+| core_clk skew inside the partition | 60 ps share (80 ps per domain) | 46.6 ps at SS, 43.3 at TT, 45.8 at FF | run 025 |
+| core_clk insertion inside the partition | at most 350 ps | 312.6 ps at SS, 243.8 at TT, 206.1 at FF | run 025 |
 | Insertion top pin to leaf, skew through the hierarchy | 595 ps, 100 ps | 545.9 ps and 74.8 ps at SS (73.8 at TT, 75.3 at FF), flat timing on sign-off's netlists and SPEF | run 024 |
 | cfg_clk insertion | at most 420 ps, leading core_clk by 100 to 150 ps as planned | 385.9 ps at SS (34.1 ps to spare), leading by 134.1 / 94.0 / 67.8 ps at SS / TT / FF on the means (flat timing); the hops' hold passes at every corner (sign-off) | run 024 |
-| SLVT share of cells | at most 28% | 11.1% partition, 4.2% top | run 023, run 024 |
-| Utilization | 54% partition, 52% top | partition 53.4% (sign-off), top 50.9% (floorplan check, core less the partitions) | run 023, run 024 |
+| SLVT share of cells | at most 28% | 11.0% partition, 4.2% top | run 025, run 024 |
+| Utilization | 54% partition, 52% top | partition 53.5% (floorplan check), top 50.9% (floorplan check, core less the partitions) | run 025, run 024 |
 | Top channels | at most 12 um | 12.000 um access strips, 9.059 um gaps, 2.430 um port-buffer strip | run 024 |
-| Static IR drop | 1% partition, 2% top | partition 0.53% on VDD and 0.49% on VSS; top 1.81% (sign-off, with the partitions' and SRAMs' power as estimates) | run 023, run 024 |
-| Routing layers | partition M1 to M6, top to M7 | partition M2 to M6 signals, M1 to M6 supply; top M2 to M7 signals, supply to M9 | run 023, run 024 |
+| Static IR drop | 1% partition, 2% top | partition 0.53% on VDD and 0.49% on VSS; top 1.81% (sign-off, with the partitions' and SRAMs' power as estimates) | run 025, run 024 |
+| Routing layers | partition M1 to M6, top to M7 | partition M2 to M6 signals, M1 to M6 supply; top M2 to M7 signals, supply to M9 | run 025, run 024 |
 
-Hold buffers by cause (`scripts/hold_buffers.py`; partition after its ECO, run 023; top after its ECO, run 024):
+Hold buffers by cause (`scripts/hold_buffers.py`; partition after its ECO, run 025; top after its ECO, run 024):
 
 | Cause | Partition | Top |
 |---|---|---|
@@ -71,9 +74,9 @@ Hold buffers by cause (`scripts/hold_buffers.py`; partition after its ECO, run 0
 | core_clk across the partition boundary | 221 | 915 |
 | cfg_clk / core_clk hops | 0 | 925 |
 | scan hops between trees in shift | 10 | 31 |
-| data between two trees (mostly the pixel FIFOs' entries in shift at the top) | 62 | 885 |
-| others (scan inputs and data within one tree, SRAM inputs, ports) | 797 | 3,735 |
-| all, share of cell area (budget) | 1,450, 3.6% (8%) | 6,527, 9.90% (10%) |
+| data between two trees (mostly the pixel FIFOs' entries in shift at the top) | 61 | 885 |
+| others (scan inputs and data within one tree, SRAM inputs, ports) | 791 | 3,735 |
+| all, share of cell area (budget) | 1,443, 3.82% (8%) | 6,527, 9.90% (10%) |
 
 Open items, each with its figure and cause, are in [signoff/pending](signoff/pending).
 
