@@ -67,6 +67,22 @@ def stage_results(results, stage):
     return sorted(found, key=lambda p: p.stat().st_mtime)
 
 
+def stage_logs(results, stage):
+    """The stage's logs, in the flow's log folder beside its results folder."""
+    parts = list(results.parts)
+    if "results" not in parts:
+        return []
+    parts[parts.index("results")] = "logs"
+    logs = Path(*parts)
+    if not logs.is_dir():
+        return []
+    prefix = RESULT_PREFIX[stage]
+    found = [p for p in logs.iterdir() if p.is_file() and p.name.startswith(prefix) and p.suffix == ".log"]
+    if stage == "route":
+        found = [p for p in found if not p.name.startswith("5_1")]
+    return found
+
+
 def stamp_path(results, stage):
     return results / f".stamp_{stage}"
 
@@ -80,7 +96,9 @@ def check(results, digests):
         saved, saved_files = read_stamp(stamp)
         outputs = stage_results(results, stage)
         if not stale and saved == digest and outputs:
-            for output in outputs:
+            # The flow's make also takes some logs as targets (the final report is its log), so
+            # a stage's logs are touched with its results, in the order that they were written.
+            for output in sorted(outputs + stage_logs(results, stage), key=lambda p: p.stat().st_mtime):
                 step += 1
                 os.utime(output, (now + step * 0.01, now + step * 0.01))
             continue
