@@ -1,0 +1,57 @@
+026 frlrx: the top rebuilt with a scan_clk spine, on the routed partition's views
+==================================================================================
+
+The top was built from its sources on an empty build folder, on the views of run 025's routed
+partition before its ECO (``build/flow/frl_lane/routed_views``), while the partition's ECO ran
+beside it; the top's ECO reads the partition's final views. ``make signoff`` (commit
+``2184252``) stopped at the top's floorplan on a parallel-make fault (run 025), and the top's
+stages ran by ``make frlrx-finish frlrx_partition=build/flow/frl_lane/routed_views`` on commit
+``79876a4``, with the tree changes of commits ``d5eb2f6`` to ``f7817d8``:
+
+- **scan_clk spine.** In ``shift`` the top delivered each partition's ``scan_clk`` pin over one
+  long net with a delay chain at each pin, and its ``core_clk`` pin over the balanced spine; on
+  run 024 they arrived 281.4 to 384.7 ps and 331.2 to 333.2 ps at SS, and flat timing failed hold
+  inside ``u_lane4`` by up to 108 ps (review row I-10). The ``scan_clk`` pins now hang on a twin
+  of the ``core_clk`` spine, fed from the core mux's scan input, with one delay chain at its root
+  whose last buffer takes the drive that brings the pins' mean arrival nearest the ``core_clk``
+  pins'.
+- **Far sinks in groups.** A sink more than 40 um from its leaf buffer moved to one copy of that
+  buffer for all of a leaf's far sinks, which could stand between sinks far apart: on a trial of
+  the top on placed partition views it drove 100 ps edges at TT, and a parser's clock gate on a
+  leaf of clock gates alone read 90 ps. Far sinks within 40 um of one another now share a copy,
+  and leaves of clock gates count.
+- A trial that also took every leaf buffer below a clock gate from BUFx24 to BUFx12f was
+  dropped: the worst slew at those sinks went from 35.6 to 38.5 ps at SS in the placement
+  estimate.
+
+Tree stage (placement estimate, SS)::
+
+    [INFO FLW-0965] partition pins 262.8 ps, partition latency 208.3 to 266.2 ps, cfg_clk registers 436.5 ps
+    [INFO FLW-0964] core_clk_spine: 2 delay buffers, registers' mean arrival 313.7 ps for a target of 313.8 ps
+    [INFO FLW-0964] scan_clk_spine: 3 delay buffers, registers' mean arrival 356.1 ps for a target of 351.2 ps
+    [INFO FLW-0981] scan_clk_spine: last buffer BUFx6f_ASAP7_75t_L, sinks' mean arrival 345.4 ps for a target of 345.9 ps
+    [INFO FLW-0982] shift: u_lane0 scan_clk 344.8 ps, core_clk 345.8 ps, apart -0.9 ps
+    [INFO FLW-0982] shift: u_lane4 scan_clk 345.0 ps, core_clk 346.0 ps, apart -1.0 ps
+    [INFO FLW-0982] shift: u_lane6 scan_clk 344.7 ps, core_clk 346.0 ps, apart -1.2 ps
+
+The eight partitions' pins lie -1.2 to +0.6 ps apart in ``shift``, against 51.9 ps for
+``u_lane4`` on run 024. The tree stage's hold repair, one mode and one corner a session, put in
+5,340 buffers (5,160 in func at FF, from -227.6 ps to +9.9 ps).
+
+Global route had no overflow (16.1% of the resource, 299,011 um). Detailed route took 88.7
+minutes on 8 threads beside the partition's ECO and ended with no marker after five passes
+(9,698, 1,026, 583, 10, 0). The flow's final report before the ECO, with the merged constraints::
+
+    slow  setup worst   122.7 ps, TNS      0.0 ps, 0 failing endpoints
+    slow  hold  worst   -80.6 ps, TNS   -555.8 ps, 21 failing endpoints
+    fast  hold  worst   -63.0 ps, TNS  -1923.9 ps, 253 failing endpoints
+
+Setup at SS is 58 ps better than run 022's +64.5 ps before its ECO.
+
+ECO
+---
+
+The ECO (``make frlrx-eco frlrx_partition=build/flow/frl_lane/routed_views
+frlrx_eco_partition=build/flow/frl_lane/views``) reads the partition's final views of run 025
+and, for minimum delays, their ``_min`` copies, whose output arcs follow the shortest paths
+(review row I-11). Its typical sessions split a clock net whose sinks read over 54 ps.
