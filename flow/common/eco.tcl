@@ -279,15 +279,15 @@ proc bare_scan_ports { block } {
 # split and the farther half of the parent's loads goes to a copy of the parent's driver; else
 # the leaf net is split so.
 set clock_slew_limit [expr { [info exists ::env(ECO_CLOCK_SLEW_PS)] ? $::env(ECO_CLOCK_SLEW_PS) : 0 }]
+# Only the clock pins of registers, clock gates and latches count, as in sign-off's check (7,005
+# pins on the top of run 024). A partition's scan_clk pin reads about 80 ps, since the pin's net
+# runs on inside the partition to its rx clock mux; splitting the scan_clk spine for it put the
+# partitions' scan_clk pins out of step with their core_clk pins (first trial of run 026).
 proc clock_sink_pin { iterm } {
   set inst [$iterm getInst]
   set master [$inst getMaster]
   if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
     return ""
-  }
-  if { [$master isBlock] } {
-    set name [[$iterm getMTerm] getName]
-    return [expr { [get_property [get_pins [$inst getName]/$name] is_clock] ? $name : "" }]
   }
   if { [regexp {^(SDF|DFF|ICG|DLL)} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK" } {
     return CLK
