@@ -54,12 +54,20 @@ $(1)-$(2): $(if $(3),$(1)-$(3))
 	  echo "source $$(abspath $$($(1)_sdc))" > $$(call orfs_sdc,$(1))
 	$$(call stamp,check,$(1),$(2))
 	$$(call orfs,$(1),$(2)) $$($(1).$(2).args) $(2)
-	$$($(1).$(2).post)
+	$$(if $$($(1).$(2).post),$$(call post_once,$(1),$(2)))
 	$$(call stamp,save,$(1),$(2))
 endef
 
 # one session of a level's flow with a single corner loaded
 corner_args = CORNERS=$(1) $(if $(filter typical,$(1)),TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $$(TYPICAL_BLOCK_LIBS)')
+
+# A stage's own step after the flow's (the top's hold repair after its tree) runs once for each
+# result of the flow's stage: it leaves a marker among the stage's results, which the stamp
+# check keeps in order with them and removes with them. Run on every call, it rewrote the tree
+# stage's database each time a later target was made (run 026).
+post_marker = $(call orfs_results,$(1))/$($(1).$(2).post_marker)
+post_once = if test ! -f $(call post_marker,$(1),$(2)) -o $(call orfs_results,$(1))/$($(1).$(2).post_after) -nt $(call post_marker,$(1),$(2)); then \
+	  $($(1).$(2).post) && touch $(call post_marker,$(1),$(2)); fi
 
 $(eval $(call stage_rule,frl_lane,synth,))
 $(eval $(call stage_rule,frl_lane,floorplan,synth))
@@ -80,8 +88,9 @@ $(eval $(call stage_rule,frl_lane,finish,route))
 # trial of run 021 at 16 ps, which took utilization over 54%). A session whose route is left
 # with markers, or stops with DRT-1231, names the held nets in the way and runs a second time;
 # the last route runs a third time, on the whole block's guides, when its second attempt stops.
-# A session whose database is newer than its input is not run again, so that a stopped ECO
-# goes on from the last session it saved. The sessions run a copy of the ECO script taken when
+# A session whose database was made from its input as it stands (the input's checksum is kept
+# beside it) is not run again, so that a stopped ECO goes on from the last session it saved. A
+# comparison of dates ran a saved session again once the stamp check had touched its input. The sessions run a copy of the ECO script taken when
 # the ECO starts: OpenROAD reads a script as it runs it, and a session whose script was edited
 # under it went on into the new text and failed (run 025). The last session routes the whole
 # block once more, to repair the corner spacing that the router does not check against held
@@ -100,7 +109,8 @@ frl_lane-eco: frl_lane-finish
 	for session in $(frl_lane_eco_sessions); do \
 	  set -- $$(echo $$session | tr : ' '); number=$$((number + 1)); \
 	  output=$(frl_lane_eco)/6_eco_$${number}_$$1_$$2.odb; \
-	  if test -f $$output -a $$output -nt $$input; then input=$$output; continue; fi; \
+	  digest=$$(sha256sum < $$input | cut -c1-64); \
+	  if test -f $$output && test "$$(cat $$output.input 2>/dev/null)" = "$$digest"; then input=$$output; continue; fi; \
 	  blocked=$(BUILD)/frl_lane/objects/asap7/frl_lane/eco/6_eco_$${number}_$$1_$$2_blocked.txt; \
 	  rm -f $$blocked; \
 	  for attempt in 1 2 3; do \
@@ -110,6 +120,7 @@ frl_lane-eco: frl_lane-finish
 	    test $$attempt = 1 -a -f $$blocked || test $$attempt = 2 -a $$1 = route || exit 1; \
 	  done; \
 	  test -f $$output || exit 1; \
+	  echo $$digest > $$output.input; \
 	  input=$$output; \
 	done; \
 	cp $$input $(frl_lane_eco)/6_1_fill.odb
@@ -184,6 +195,8 @@ frlrx.cts = $(common) flow/frlrx/clock.mk flow/common/clock.tcl flow/frlrx/tree_
   flow/frlrx/tree_repair.tcl flow/frlrx/tree_report.tcl flow/common/hold_repair.tcl $(frlrx_partition)/frl_lane_typical.lib
 # hold repair after the tree, one mode and one corner a session (FF, then SS), on the stage's
 # own result; TT is left to the ECO, which sees it between the two
+frlrx.cts.post_after = 4_1_cts.odb
+frlrx.cts.post_marker = 4_post.done
 frlrx.cts.post = $(foreach mode,func shift,$(foreach corner,fast slow, \
   $(call orfs,frlrx,cts) run RUN_SCRIPT=$(CURDIR)/flow/common/hold_repair.tcl RUN_LOG_NAME_STEM=hold_$(mode)_$(corner) \
   HOLD_MODE=$(mode) HOLD_DATABASE=4_cts.odb $(call corner_args,$(corner)) &&)) true
@@ -260,7 +273,8 @@ frlrx-eco: frlrx-finish
 	for session in $(frlrx_eco_sessions); do \
 	  set -- $$(echo $$session | tr : ' '); number=$$((number + 1)); \
 	  output=$(frlrx_eco)/6_eco_$${number}_$$1_$$2.odb; \
-	  if test -f $$output -a $$output -nt $$input; then input=$$output; continue; fi; \
+	  digest=$$(sha256sum < $$input | cut -c1-64); \
+	  if test -f $$output && test "$$(cat $$output.input 2>/dev/null)" = "$$digest"; then input=$$output; continue; fi; \
 	  blocked=$(BUILD)/frlrx/objects/asap7/frlrx/eco/6_eco_$${number}_$$1_$$2_blocked.txt; \
 	  rm -f $$blocked; \
 	  for attempt in 1 2 3; do \
@@ -272,6 +286,7 @@ frlrx-eco: frlrx-finish
 	    test $$attempt = 1 -a -f $$blocked || test $$attempt = 2 -a $$1 = route || exit 1; \
 	  done; \
 	  test -f $$output || exit 1; \
+	  echo $$digest > $$output.input; \
 	  input=$$output; \
 	done; \
 	cp $$input $(frlrx_eco)/6_1_fill.odb
