@@ -40,6 +40,10 @@ level's ECO, and the flow before it, only when those files are missing.
    * - ``frl_lane/frl_lane_{slow,typical,fast}.lib``
      - SS, TT, FF
      - timing model of the routed partition
+   * - ``frl_lane/frl_lane_{slow,typical,fast}_min.lib``
+     - SS, TT, FF
+     - the same timing model with each output's clock-to-output arcs moved
+       to its shortest path, for minimum delays (``read_liberty -min``)
    * - ``frl_lane/frl_lane.v``
      -
      - netlist, scan stitched
@@ -75,6 +79,17 @@ timing-model writer otherwise counts the clock port's driving cell into
 every arc (about 25 ps in ASAP7), and with several corners loaded every
 view gets the slow clock-to-output. The top's views read the partition's
 views of the same hand-off.
+
+A timing model gives each output one clock-to-output arc, which follows the
+longer paths to it. On the routed partition at FF those arcs lie 3.4 to 25.0
+ps above the shortest path of its netlist and parasitics (run 025), so a top
+that reads only the views reads hold at the partition's outputs better than
+the netlist gives it. Each ``_min`` copy moves every output's arcs, table by
+table, so that at the measured load of 5 fF they equal that output's
+shortest path read without the early derate (the reader applies its own);
+arcs for which no path was found, the scan outputs' arcs from ``scan_clk``,
+are left as they are. Read the copies with ``read_liberty -min`` beside the
+views: the top's ECO does so for every hold repair.
 
 The constraints of each mode are written flat on the final database with
 all three corners loaded. Every command of the sources in ``constraints/``
