@@ -353,7 +353,13 @@ Findings
        The top's tree now feeds the ``scan_clk`` pins from a twin of the
        ``core_clk`` spine with one tuned delay chain: at its tree stage
        (run 026, placement estimate, SS) each partition's pins lie -1.2 to
-       +0.6 ps apart in ``shift``
+       +0.6 ps apart in ``shift``, and -4.0 to +7.2 ps on the routed top by
+       the views. Flat timing on run 026's ECO database still fails (-31.9 /
+       -51.1 / -65.9 ps): the view lumps the ``scan_clk`` pin's internal wire
+       into 28.45 fF, so aligning by the views leaves the ``scan_clk`` edge
+       about 60 ps early in the netlist. Next: a stated skew between the two
+       ports in the partition's ``shift`` constraints, or alignment by flat
+       timing
    * - I-11
      - The partition's Liberty views give each output one clock-to-output
        arc, which follows the longest path. At FF on the routed partition

@@ -55,3 +55,56 @@ The ECO (``make frlrx-eco frlrx_partition=build/flow/frl_lane/routed_views
 frlrx_eco_partition=build/flow/frl_lane/views``) reads the partition's final views of run 025
 and, for minimum delays, their ``_min`` copies, whose output arcs follow the shortest paths
 (review row I-11). Its typical sessions split a clock net whose sinks read over 54 ps.
+
+Its sessions to the time of this record (``build/flow/frlrx/logs/asap7/frlrx/eco``)::
+
+    [INFO FLW-0991] /work/main/build/flow/frl_lane/views/frl_lane_fast_min.lib read for minimum delays
+    [INFO FLW-0951] before shift fast: setup 4453.6 ps (0 failing), hold -36.9 ps (272 failing), 0 pins over slew or capacitance limits
+    [INFO FLW-0952] 548 cells new, resized or moved, 1096 nets routed again
+    [INFO FLW-0951] after shift fast: setup 4453.7 ps (0 failing), hold 0.5 ps (0 failing), 0 pins over slew or capacitance limits
+    [INFO FLW-0955] shift fast: round took 17.2 min, 15.3 of them in routing
+    [INFO FLW-0986] shift typical: 0 clock nets with sinks over 54 ps
+    [INFO FLW-0951] before func fast: setup 262.6 ps (0 failing), hold -0.8 ps (1 failing), 0 pins over slew or capacitance limits
+    [INFO FLW-0951] after func fast: setup 262.6 ps (0 failing), hold 2.6 ps (0 failing), 0 pins over slew or capacitance limits
+    [INFO FLW-0986] func typical: 0 clock nets with sinks over 54 ps
+    [INFO FLW-0951] before func slow: setup 35.6 ps (0 failing), hold 22.9 ps (0 failing), 1 pins over slew or capacitance limits
+
+The first session repaired 548 cells against run 024's 971. With the minimum-delay views the
+func hold at FF read -0.8 ps on one endpoint before its session.
+
+Three faults of the flow showed on the way and are mended:
+
+- The ECO's first attempt split the four ``scan_clk`` spine pair nets in its typical session,
+  since a partition's ``scan_clk`` pin read 75 to 83 ps of slew at TT: its view gives the pin
+  28.45 fF, the internal wire to the partition's rx clock mux. Sign-off's slew check counts the
+  clock pins of registers only (7,005 on the top), so the ECO now does too (commit ``98525a8``),
+  and the session was made again on the first session's result.
+- Each call of a later target ran the tree stage's hold repair again and rewrote its database;
+  it now runs once for each tree stage result (commit ``b3dfecd``).
+- The stamp check touched the routed database, so the ECO ran its saved first session again; a
+  session is now skipped when its database was made from its input's present content, by
+  checksum (commit ``b3dfecd``). The first session's result was given the checksum of its
+  unchanged input by hand.
+
+Flat timing in shift (probe)
+----------------------------
+
+Flat timing in ``shift`` on the third session's database (the top's netlist written from it and
+its SPEF, the partition's sign-off netlist and SPEF of run 025), before the last route::
+
+    FAIL flat shift slow: hold worst slack -31.9 ps (u_lane2/u_overflow_sync.src_toggle_q$_SDFFE_PP0P_/QN to u_lane2/u_overflow_sync.u_sync.meta_q$_DFF_P_/D)
+    FAIL flat shift typical: hold worst slack -51.1 ps (u_lane2/u_align.offset[1]$_SDFFE_PP0P_/QN to u_lane2/u_regs.u_offset_sync.meta_q[1]$_DFF_P_/D)
+    FAIL flat shift fast: hold worst slack -65.9 ps (u_lane2/u_count_cross.send_q[17]$_SDFFE_PP0P_/QN to u_lane2/u_count_cross.delta[17]$_SDFF_PP0_/D)
+
+against -80.5 / -98.0 / -108.0 ps on run 024. The top's own timing, which reads the partitions
+by their views, puts each partition's two pins -4.0 to +7.2 ps apart at SS on the routed
+database. Flat timing does not: at SS the ``scan_clk`` spine's pair buffer switches at 282.9 ps
+and the ``core_clk`` spine's at 343.5 ps. The view lumps the ``scan_clk`` pin's internal wire
+into 28.45 fF at the pin (``core_clk`` 14.03 fF), which slows the ``scan_clk`` spine in the
+top's timing by about 60 ps more than the wire's real load does. Inside the partition the
+``scan_clk`` edge then reaches the rx clock mux at 321.8 ps and the ``core_clk`` edge its first
+buffer at 342.4 ps, while the partition was signed off with a BUFx2 driving each clock port, so
+that its own timing had the ``scan_clk`` edge later, not earlier. Aligning the pins by the views
+cannot meet this. The next attempt: give the partition's ``shift`` constraints a stated skew
+between its ``scan_clk`` and ``core_clk`` ports, so that its own ECO pads the hops between its rx
+and core trees, or align the spines by flat timing.
