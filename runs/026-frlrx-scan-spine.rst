@@ -108,3 +108,32 @@ that its own timing had the ``scan_clk`` edge later, not earlier. Aligning the p
 cannot meet this. The next attempt: give the partition's ``shift`` constraints a stated skew
 between its ``scan_clk`` and ``core_clk`` ports, so that its own ECO pads the hops between its rx
 and core trees, or align the spines by flat timing.
+
+Flat timing in func (probe)
+---------------------------
+
+Flat timing in ``func`` on the fourth session's database (after the FF session that read the
+minimum-delay views), the top's netlist written from it with its SPEF::
+
+    PASS flat func slow: hold worst slack 21.7 ps (u_lane5/u_regs.reg_rdata[25]$_SDFF_PP0_/QN to bus_rdata[185]$_DFF_P_/D)
+    PASS flat func slow: setup worst slack 2.7 ps (scan_in[4] to u_port1.u_parser.head_q[58]$_DFF_P_/SI)
+    FAIL flat func slow: core_clk skew through the hierarchy 122.2 ps (437.9 to 560.1 ps), limit 100 ps
+    FAIL flat func slow: core_clk skew at the top's own registers 94.7 ps (437.9 to 532.6 ps), limit 80 ps
+    PASS flat func slow: cfg_clk insertion 394.2 ps over 596 registers, limit 420 ps
+    PASS flat func typical: hold worst slack 8.3 ps (u_lane5/u_regs.reg_rdata[25]$_SDFF_PP0_/QN to bus_rdata[185]$_DFF_P_/D)
+    FAIL flat func fast: hold worst slack -2.8 ps (u_lane0/u_fec.u_chien_forney.search[140]$_DFF_P_/QN to scan_lockup_0_3/D)
+
+Hold at the partition boundary moved from -7.8 / -23.3 ps at TT / FF (run 024) to +8.3 / -2.8
+ps with the minimum-delay views. The ``scan_out`` arcs from ``scan_clk`` keep the view's longer
+delay, and the last miss is such a path into a lockup latch.
+
+Skew regressed: run 024 read 74.8 ps through the hierarchy. The top's own ``core_clk``
+registers arrive at 437.9 to 532.6 ps (mean 475.6 ps) and the partitions' at 505.8 to 560.1 ps
+(means 520.5 to 528.2 ps). The earliest are ``u_port1``'s pixel FIFO entries below their clock
+gates (437.9 ps), which the tree stage's placement estimate put at 502.3 ps. The tree stage
+places the top's registers in the partitions' leaf band by that estimate, which here read the
+top's tree about 60 ps slower than the routed top, so the band was missed on the early side.
+Not yet found: why the estimate and the routed top differ more than on run 024.
+
+Not run on run 026 at the time of this record: the ECO's remaining sessions and last route,
+sign-off, the own scripts and the hand-off.
