@@ -86,6 +86,11 @@ Three faults of the flow showed on the way and are mended:
   checksum (commit ``b3dfecd``). The first session's result was given the checksum of its
   unchanged input by hand.
 
+.. figure:: 026-frlrx-routed.png
+
+   The top after the ECO's fourth session: the eight partitions in the west column, the
+   port-buffer strip along the west edge, and the rate-buffer SRAM pairs in the east region.
+
 Flat timing in shift (probe)
 ----------------------------
 

@@ -17,7 +17,11 @@ folder, through its ECO and last route, its whole sign-off run is SIGNOFF PASS (
 commit b2b4e2f; setup +149.1 ps at SS, hold +8.5 ps at FF), and its own scripts pass (skew 46.6 ps of its 60 ps
 share at SS, insertion 312.6 ps of 350 ps, hold buffers 3.82%, scan shift of its four chains). The top was rebuilt
 on the routed partition's views with its `scan_clk` pins on a spine of their own (run 026): routed with no marker,
-setup +122.7 ps at SS in the flow's report before its ECO, its ECO running when this was written. The top's
+setup +122.7 ps at SS in the flow's report before its ECO, its ECO running when this was written. Flat timing on
+its fourth ECO session met func hold at SS and TT (+21.7 / +8.3 ps) and missed it at FF by 2.8 ps, missed shift hold
+inside the partitions by 31.9 to 65.9 ps (the views lump a partition's `scan_clk` pin wire into 28.45 fF, so pins
+aligned by the views are 60 ps apart in the netlist), and read `core_clk` skew through the hierarchy at 122.2 ps
+against 100 ps (the top's pixel FIFO entries early). The top's
 sign-off figures below are those of run 024, whose databases went with the machine that held them: 26 of
 sign-off's checks passed, and the whole run was SIGNOFF FAIL on 137 corner-spacing markers that the ECO's routing
 against held wires left, since the last plain route stopped on a pin without access (DRT-1231); 7 clock pins had
