@@ -98,9 +98,9 @@ It runs sign-off's lock, design, bench, mutant and coverage checks at both level
 survivors, takes both levels through global placement and holds them to the floorplan and scan targets, runs
 sign-off's early constraint checks on both placed levels, and runs the project's own checks, each once on a bad
 input that must fail. The steps run side by side (`make -j 6`), each with its log in `build/ci/`, and a summary at
-the end fails the run on any step that failed or did not run. A clean clone with an empty HOME passed in 26 minutes
-(commit 8ed1867, machine otherwise idle) and in 28 minutes on commit f7c55ee beside the top's whole sign-off run
-(load average about 11), against 75 minutes for the serial CI before it.
+the end fails the run on any step that failed or did not run. A clean clone with an empty HOME passed in 23 minutes
+on commit 2184252 and in 34 minutes on commit 6ad5542, each beside the flow's runs on the same machine (load
+average about 10), against 75 minutes for the serial CI before it.
 
 | Command | Result |
 |---|---|
@@ -113,11 +113,13 @@ the end fails the run on any step that failed or did not run. A clean clone with
 | `make handoff` | the hand-off views of both levels from their final databases, with a manifest (`make handoff-broken` shows its checks failing) |
 | `make -C tests/unit survivors survivors-mutated` | the unit tests that kill the mutant survivors, on the RTL and on each mutated copy |
 
-`make signoff` has not been run end to end from a clean checkout. Its stages took, on this machine with 7 or 8
-threads and other runs beside them: the partition's detailed route 59 minutes (run 021), its ECO about an hour and
-its last route 25 minutes (runs 021 and 023); the top's detailed route 1 hour 42 minutes (run 022) and its ECO's
-twelve sessions about 75 minutes (run 024); the whole sign-off runs 23 minutes for the partition and 50 minutes for
-the top; `make handoff` 20 minutes.
+`make signoff` has not yet run end to end: started on an empty build folder (run 025), it stopped at the top's
+floorplan on a parallel-make fault that is mended, and its stages were run on by their own targets. On this
+machine, with the partition's ECO and the top's stages side by side (runs 025 and 026): the partition from its
+sources to routed views about 1 hour (detailed route 29 minutes), its ECO 50 minutes and last route 29 minutes,
+its whole sign-off run 40 minutes at 4 cores; the top through its tree with hold repair about 45 minutes, its
+detailed route 89 minutes, its ECO's twelve sessions about 55 minutes; the top's last route and whole sign-off run
+(50 minutes on run 024) and `make handoff` (20 minutes on run 024) had not run on this build.
 
 | Folder | Contents |
 |---|---|
