@@ -55,14 +55,20 @@ def read_stamp(path):
     return (lines[0] if lines else None), files
 
 
-def stage_results(results, stage):
-    if not results.is_dir():
+def prefixed(folder, stage):
+    """Files of a folder that carry the stage's prefix."""
+    if not folder.is_dir():
         return []
     prefix = RESULT_PREFIX[stage]
-    found = [p for p in results.iterdir() if p.is_file() and p.name.startswith(prefix)]
+    found = [p for p in folder.iterdir() if p.is_file() and p.name.startswith(prefix)]
     if stage == "route":
         found = [p for p in found if not p.name.startswith("5_1")]
-    if stage == "synth":
+    return found
+
+
+def stage_results(results, stage):
+    found = prefixed(results, stage)
+    if stage == "synth" and results.is_dir():
         found += [results / name for name in SYNTH_EXTRA if (results / name).exists()]
     return sorted(found, key=lambda p: p.stat().st_mtime)
 
@@ -73,14 +79,7 @@ def stage_logs(results, stage):
     if "results" not in parts:
         return []
     parts[parts.index("results")] = "logs"
-    logs = Path(*parts)
-    if not logs.is_dir():
-        return []
-    prefix = RESULT_PREFIX[stage]
-    found = [p for p in logs.iterdir() if p.is_file() and p.name.startswith(prefix) and p.suffix == ".log"]
-    if stage == "route":
-        found = [p for p in found if not p.name.startswith("5_1")]
-    return found
+    return [p for p in prefixed(Path(*parts), stage) if p.suffix == ".log"]
 
 
 def stamp_path(results, stage):
