@@ -90,9 +90,10 @@ $(eval $(call stage_rule,frl_lane,finish,route))
 # the last route runs a third time, on the whole block's guides, when its second attempt stops.
 # A session whose database was made from its input as it stands (the input's checksum is kept
 # beside it) is not run again, so that a stopped ECO goes on from the last session it saved. A
-# comparison of dates ran a saved session again once the stamp check had touched its input. The sessions run a copy of the ECO script taken when
-# the ECO starts: OpenROAD reads a script as it runs it, and a session whose script was edited
-# under it went on into the new text and failed (run 025). The last session routes the whole
+# comparison of dates ran a saved session again once the stamp check had touched its input.
+# The sessions run a copy of the ECO script taken when the ECO starts: OpenROAD reads a script
+# as it runs it, and a session whose script was edited under it went on into the new text and
+# failed (run 025). The last session routes the whole
 # block once more, to repair the corner spacing that the router does not check against held
 # wires.
 frl_lane_eco := $(BUILD)/frl_lane/results/asap7/frl_lane/eco
@@ -138,7 +139,7 @@ frl_lane_handoff := $(BUILD)/frl_lane/views
 .PHONY: frl_lane-views
 frl_lane-views: $(frl_lane_eco)/6_final.gds
 	for corner in slow fast; do \
-	  $(call orfs,frl_lane,finish) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	  $(call orfs,frl_lane,finish) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner ABSTRACT_MIN_VIEW=1 \
 	    CORNERS=$$corner ABSTRACT_SOURCE=6_final ABSTRACT_SDC=$(abspath $(frl_lane_sdc)) ABSTRACT_DIR=$(frl_lane_handoff) || exit 1; \
 	done
 	cp $(frl_lane_eco)/6_final.gds $(frl_lane_handoff)/frl_lane.gds
@@ -153,7 +154,7 @@ frl_lane_routed_views := $(BUILD)/frl_lane/routed_views
 .PHONY: frl_lane-routed-views
 frl_lane-routed-views: frl_lane-finish
 	for corner in slow fast typical; do \
-	  $(call orfs,frl_lane,finish) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=routed_views_$$corner \
+	  $(call orfs,frl_lane,finish) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=routed_views_$$corner ABSTRACT_MIN_VIEW=1 \
 	    CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' ABSTRACT_SOURCE=6_final \
 	    ABSTRACT_SDC=$(abspath $(frl_lane_sdc)) ABSTRACT_DIR=$(frl_lane_routed_views) || exit 1; \
 	done
@@ -299,7 +300,7 @@ frlrx-eco: frlrx-finish
 # library list, so the session is given one.
 .PHONY: frl_lane-typical-view
 frl_lane-typical-view:
-	$(call orfs,frl_lane,finish) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=views_typical \
+	$(call orfs,frl_lane,finish) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=views_typical ABSTRACT_MIN_VIEW=1 \
 	  CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' ABSTRACT_SOURCE=6_final \
 	  ABSTRACT_SDC=$(abspath $(frl_lane_sdc)) ABSTRACT_DIR=$(frl_lane_handoff)
 
@@ -400,7 +401,7 @@ $(eval $(call handoff_copies,frlrx))
 # Liberty and LEF, one corner a session, from the constraints without a driving cell. The top's
 # sessions read the partition's views from the hand-off itself.
 $(handoff)/frl_lane/frl_lane_%.lib: $(frl_lane_eco)/6_final.odb $(frl_lane_eco)/6_final.spef
-	$(call orfs,frl_lane,finish) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_$* \
+	$(call orfs,frl_lane,finish) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_$* ABSTRACT_MIN_VIEW=1 \
 	  CORNERS=$* TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' ABSTRACT_SOURCE=6_final \
 	  ABSTRACT_SDC=$(abspath $(frl_lane_sdc)) ABSTRACT_DIR=$(handoff)/frl_lane
 

@@ -89,7 +89,7 @@ def main():
         sys.exit(f"min_view: no arc in {view} for {', '.join(' from '.join(key) for key in missing[:5])}")
     out.write_text("".join(pieces))
     deltas = [delta for values in shifted.values() for delta in values]
-    print(f"min_view: {len(shifted)} outputs shifted by {min(deltas):.1f} to {max(deltas):.1f} ps into {out}")
+    print(f"min_view: {len(shifted)} arcs shifted by {min(deltas):.1f} to {max(deltas):.1f} ps into {out}")
 
 
 if __name__ == "__main__":

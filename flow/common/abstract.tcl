@@ -28,12 +28,17 @@ write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(DESIGN_NAM
 
 # minimum-delay view
 # A view gives each output one clock-to-output arc, which follows the longer paths: at FF on the
-# routed partition the arcs lay 9 to 25 ps above the shortest path of the partition's own
-# netlist and parasitics, so the top read hold from a partition output better than flat timing
-# did. A routed source also gets a view for minimum delays, whose output arcs are shifted to the
-# shortest path's arrival at this session's output load, read without the early derate that the
-# top applies to the view again. The top's ECO reads it with read_liberty -min.
-if { [file exists $spef] } {
+# routed partition the arcs lay 3.4 to 25.0 ps above the shortest path of the partition's own
+# netlist and parasitics (run 025), so the top read hold from a partition output better than
+# flat timing did. With ABSTRACT_MIN_VIEW = 1 (the partition's routed views) the session also
+# writes a view for minimum delays, whose output arcs are shifted to the shortest path's arrival
+# at this session's output load, read without the early derate that the top applies to the view
+# again. The top's ECO reads it with read_liberty -min. The top's own views get none: its
+# outputs are also timed from generated clocks, which its view relates to no port.
+if { [info exists ::env(ABSTRACT_MIN_VIEW)] && $::env(ABSTRACT_MIN_VIEW) == 1 } {
+  if { ![file exists $spef] } {
+    utl::error FLW 992 "a minimum-delay view needs a routed source with parasitics, and $spef is missing"
+  }
   set_timing_derate -early 1.0
   set load 5.0
   set_load $load [all_outputs]
