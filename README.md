@@ -50,7 +50,7 @@ both levels' netlists and extracted parasitics.
 |---|---|---|---|
 | Lane rate | at least 12 Gbps | 12.003 Gbps | testbench `workload` |
 | Port pixel rate | at least 1,188 Mpixel/s | 1,188.001 Mpixel/s | testbench `workload` |
-| Correction latency | at most 16 core cycles | 12 cycles, measured by the testbench at the pins of a copy of each lane, on the RTL (sign-off's bench check) and on the partition's two netlists (sign-off's gatesim on a configuration listing only this run, see tests/README.md) | testbench `latency`, run 024 (commit f7c55ee) |
+| Correction latency | at most 16 core cycles | 12 cycles, measured by the testbench at the pins of a copy of each lane, on the RTL (sign-off's bench check) and on the partition's synthesized and final netlists (sign-off's gatesim, `synth/test=latency` and `final/test=latency`) | testbench `latency`, run 025 (sign-off on commit b2b4e2f) |
 | Mutants caught, partition | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 with the partition's pin bench | run 025 |
 | Mutants caught, top | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | run 024 |
 | Setup at SS, partition | no negative slack | +149.1 ps (sign-off) | run 025 |
