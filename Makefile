@@ -264,7 +264,9 @@ $(eval $(call report_rules,frlrx,1200))
 # each buffer counts against the top's 10% share. The typical corner reads the partition's
 # typical view.
 frlrx_eco := $(BUILD)/frlrx/results/asap7/frlrx/eco
-frlrx_eco_sessions := $(call eco_sessions,6,6)
+# A func session at SS follows the last route and mends what is still over a limit there, which
+# on run 026 was the divider's scan enable pin, 4.7 ps over the slew limit.
+frlrx_eco_sessions := $(call eco_sessions,6,6) func:slow:6
 frlrx_eco_typical := $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $$(PARTITION_DIR)/frl_lane_typical.lib
 .PHONY: frlrx-eco
 frlrx-eco: frlrx-finish

@@ -216,14 +216,33 @@ if { $mode eq "route" } {
     utl::info FLW 963 "last route: no router marker at the end"
   }
   write_db $output
+
+  # the SPEF, for a session after the last route
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef [file rootname $output].spef
   utl::info FLW 955 [format "last route took %.1f min" [expr { ([clock seconds] - $started) / 60.0 }]]
   exit
 }
 
 # parasitics, then constraints
 # Extraction drops the router's patches from the database in memory, so a session routes only
-# a database that it has not extracted. It reads the SPEF that the session before it wrote.
-read_spef [file rootname $input].spef
+# a database that it has not extracted. It reads the SPEF that the session before it wrote, and
+# where there is none (a last route of run 026, which wrote none) it extracts one in a run of its
+# own.
+set input_spef [file rootname $input].spef
+if { ![file exists $input_spef] } {
+  set extract_script $::env(OBJECTS_DIR)/${session}_extract.tcl
+  set channel [open $extract_script w]
+  puts $channel "read_db $input"
+  puts $channel "define_process_corner -ext_model_index 0 X"
+  puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $channel "write_spef $input_spef"
+  close $channel
+  exec openroad -no_init -no_splash -exit $extract_script >@ stdout 2>@ stderr
+  utl::info FLW 994 "$input_spef extracted for this session"
+}
+read_spef $input_spef
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/$::env(DESIGN_NAME).$mode.sdc
 
@@ -463,6 +482,35 @@ foreach bterm $bare_ports {
   $buffer setLocation $x [$pin yMin]
   $buffer setPlacementStatus PLACED
   utl::info FLW 954 "[$bterm getName] buffered by [$buffer getName]"
+}
+
+# far loads
+# Resizing does not mend a load far from its driver, which keeps the long wire's slow edge: the
+# divider's scan enable, 120 um from its buffer, read 324.7 ps at SS against 320 ps after the
+# ECO of run 026. Each such load over the slew limit gets a buffer halfway along its wire.
+if { $electrical && [sta::max_slew_violation_count] } {
+  set report ""
+  tee -variable report {report_check_types -max_slew -violators -no_line_splits}
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $report] {
+    set iterm [$block findITerm $name]
+    if { $iterm == "NULL" || ![$iterm isInputSignal] || [$iterm getNet] == "NULL"
+         || [[$iterm getNet] getSigType] eq "CLOCK" || [[$iterm getNet] getFirstOutput] == "NULL" } {
+      continue
+    }
+    lassign [[[[$iterm getNet] getFirstOutput] getInst] getLocation] x0 y0
+    lassign [[$iterm getInst] getLocation] x1 y1
+    set distance [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) }]
+    if { $distance < 40.0 } {
+      continue
+    }
+    set buffer_name [unique_name $block slew_repeater_]
+    insert_buffer -buffer_cell [get_lib_cells */BUFx4_ASAP7_75t_R] -load_pins [get_pins $name] \
+      -location [list [expr { ($x0 + $x1) / 2.0 / $dbu }] [expr { ($y0 + $y1) / 2.0 / $dbu }]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    utl::info FLW 993 [format "%s: %.0f um from its driver, buffered halfway by %s" $name $distance $buffer_name]
+  }
+  set electrical [electrical_misses]
 }
 
 # repair
