@@ -354,12 +354,13 @@ Findings
        ``core_clk`` spine with one tuned delay chain: at its tree stage
        (run 026, placement estimate, SS) each partition's pins lie -1.2 to
        +0.6 ps apart in ``shift``, and -4.0 to +7.2 ps on the routed top by
-       the views. Flat timing on run 026's ECO database still fails (-31.9 /
-       -51.1 / -65.9 ps): the view lumps the ``scan_clk`` pin's internal wire
-       into 28.45 fF, so aligning by the views leaves the ``scan_clk`` edge
-       about 60 ps early in the netlist. Next: a stated skew between the two
-       ports in the partition's ``shift`` constraints, or alignment by flat
-       timing
+       the views. Flat timing on run 026's final database still fails
+       (-25.2 / -44.4 / -59.5 ps): the partition is signed off with a BUFx2
+       driving its ``scan_clk`` port into a 150 um wire to its rx root mux,
+       48 ps slower at FF than the top's spine, and the twin spines route
+       40 ps apart. Next: buffer the partition's ``scan_clk`` pin and balance
+       its rx tree to its core tree in ``shift``, and align the spines in the
+       top's ECO by extracted parasitics
    * - I-11
      - The partition's Liberty views give each output one clock-to-output
        arc, which follows the longest path. At FF on the routed partition
@@ -375,7 +376,10 @@ Findings
        partitions in the top's hold repair, within the top's 10% share.
      - flat timing in ``func`` at TT and FF
      - fails on run 024 (-7.8 ps at TT, -23.3 ps at FF at the partition
-       boundary); not mended yet
+       boundary). The top's ECO reads minimum-delay copies of the views
+       (``*_min.lib``) for hold since run 026, where flat timing reads +3.5
+       ps at TT and -9.1 ps at FF, the miss on a ``scan_out`` path into a
+       lockup latch, whose ``scan_clk`` arcs the copies leave as they are
    * - I-12
      - OpenROAD reads a script as it runs it. An edit of the ECO script
        while a session ran made the session go on into the new text, and it
@@ -385,6 +389,19 @@ Findings
        starts.
      - the partition's ECO of run 025
      - the ECO went on from its first session once restarted
+   * - I-13
+     - The top's tree stage balances its own ``core_clk`` registers against
+       the partitions by placement-estimated parasitics. On run 026 the
+       routed top put its registers 28 ps earlier and the partition pins
+       22 ps later than that estimate, and the tree left the north leaves,
+       farthest from the south root, about 90 ps after port 1's gated leaves.
+     - high
+     - Balance the top's leaves at the tree stage (each early leaf gets
+       delay buffers ahead of its driver), and align the top's registers to
+       the partitions after the route by extracted parasitics.
+     - flat timing in ``func``
+     - fails on run 026: 115.5 ps through the hierarchy and 94.8 ps at the
+       top's own registers at SS
 
 Tests and runs
 ==============

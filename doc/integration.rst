@@ -10,11 +10,12 @@ the north edge, and the core clock, frequency words, status and scan ports
 are on the south edge. The port list and register map are in the interface
 document, and the behaviour behind the ports in the specification.
 
-The design is not signed off. The partition has passed sign-off on its
-routed database after its ECO (run 023). The top after its ECO (run 024)
-passes sign-off's timing, electrical, logic and function checks but fails on
-corner-spacing markers and the slew of seven clock pins, listed under known
-limits below.
+Both levels pass their whole sign-off runs: the partition on its routed
+database after its ECO (run 025) and the top after its ECO and last route
+(run 026). The design is not signed off all the same, since flat timing
+across the hierarchy misses hold in ``shift`` inside the partitions, hold in
+``func`` at FF and the ``core_clk`` skew limits, listed under known limits
+below.
 
 Hand-off views
 ==============
@@ -200,18 +201,20 @@ Clocks
 
 ``core_clk`` reaches the partitions over a balanced spine and the top's own
 registers over a tree that is delayed into the band of the partitions'
-leaves. Flat timing on sign-off's netlists and SPEF of runs 023 and 024
-measured 545.9 ps of insertion from the pin to the latest ``core_clk`` leaf
-at SS (595 ps limit) and 74.8, 73.8 and 75.3 ps of skew through the
-hierarchy at SS, TT and FF (100 ps limit). Inside the partition the
-insertion is 312.2 ps at SS and the skew 46.6 ps (run 023).
+leaves. Flat timing on sign-off's netlists and SPEF of runs 025 and 026
+measured 552.9 ps of insertion from the pin to the latest ``core_clk`` leaf
+at SS (595 ps limit) and 115.5, 107.0 and 103.3 ps of skew through the
+hierarchy at SS, TT and FF, over the 100 ps limit, since the top's own
+registers arrive early and over 94.8 ps at SS (known limits below). Inside
+the partition the insertion is 312.6 ps at SS and the skew 46.6 ps (run
+025).
 
 ``cfg_clk`` is made in the block by dividing ``core_clk`` by two, and rises
 with a ``core_clk`` rising edge. It runs while ``core_rst_n`` is asserted,
 and restarts low in the cycle after the release, so one of its low phases
-can last a core cycle longer. Its insertion is 385.9 ps at SS against
-420 ps, and its registers lead the top's ``core_clk`` registers by 134.1,
-94.0 and 67.8 ps at SS, TT and FF on the means (flat timing, run 024).
+can last a core cycle longer. Its insertion is 393.7 ps at SS against
+420 ps, and its registers lead the ``core_clk`` registers by 135.7, 96.5
+and 71.0 ps at SS, TT and FF on the means (flat timing, run 026).
 
 Fabric side of the AXI4-Lite port
 ---------------------------------
@@ -454,7 +457,7 @@ The block has eight chains. Chain N runs through an eighth of the top's own
 scan flops, grouped by clock, then partition N's three core chains, a
 lockup latch on ``core_clk``, and partition N's rx chain to
 ``scan_out[N]``. Every hop between two clock trees has a ``DLLx1`` lockup
-latch. As stitched on the top of run 024 each chain holds 2,932 or 2,933
+latch. As stitched on the top of run 026 each chain holds 2,932 or 2,933
 flops and 3 to 5 lockup latches, 29 in all, and the partition's chains hold
 355 (rx), 569, 570 and 570 flops. Only shift is timed. No capture mode is
 defined.
@@ -486,20 +489,20 @@ must repeat the analysis with its own pads.
      - Run
    * - static IR drop, partition
      - 1% (7 mV)
-     - 0.53% on VDD (3.7 mV)
-     - 013, sign-off
+     - 0.53% on VDD (3.7 mV), 0.49% on VSS
+     - 025, sign-off
    * - static IR drop, top
      - 2% (14 mV)
-     - 1.38% on VDD, 1.53% on VSS
-     - 016, sign-off
+     - 1.81% (12.7 mV)
+     - 026, sign-off
    * - power at TT on the workload, partition
      -
-     - 17.8 mW
-     - 013, sign-off
-   * - power at TT on the workload, top
+     - 17.75 mW
+     - 025, sign-off
+   * - power at TT on the workload, block
      -
-     - 44.8 mW
-     - 016, sign-off
+     - 187.0 mW, with each partition at its 17.75 mW
+     - 026, sign-off
 
 The static drop limit of 3% per rail of the kit's 0.7 V nominal supply is
 shared between the levels, because their drops add. A partition has 1% and
@@ -508,9 +511,9 @@ that budget. IR analysis uses 2 mW for each ``fakeregfile_64x64``, 3 mW for
 each ``fakeregfile_128x64`` and 6 mW for each ``fakeram_256x128``, and the
 activity of the testbench's sustained workload for the standard cells.
 
-The top's power counts the partitions at nothing, since their timing views
-carry no power. The block draws about 44.8 + 8 x 17.8 = 187 mW at TT on the
-workload, which is an estimate that adds figures of two runs.
+The top's sign-off counts each partition at the power of its own run, since
+its timing views carry no power, so the block's 187.0 mW at TT on the
+workload adds figures of two runs and is an estimate.
 
 Hold buffers
 ============
@@ -523,10 +526,10 @@ buffer, the start points of its fan-in, the end points of its fan-out and
 the tree that each register hangs from. A buffer on paths of several causes
 is counted once, under the first of them in the table, and no buffer had
 more than one cause on these databases. The table comes from the script
-on the signed-off partition of run 023 and the top of run 024, both after
+on the signed-off partition of run 025 and the top of run 026, both after
 their ECOs.
 
-.. list-table:: Hold buffers by cause, partition (run 023) and top (run 024), after their ECOs
+.. list-table:: Hold buffers by cause, partition (run 025) and top (run 026), after their ECOs
    :header-rows: 1
    :widths: 40 16 14 16 14
 
@@ -537,59 +540,59 @@ their ECOs.
      - share of cell area
    * - lane inputs into the elastic buffer
      - 360
-     - 0.90%
-     - 36
-     - 0.07%
+     - 0.92%
+     - 287
+     - 0.58%
    * - ``core_clk`` across the partition boundary
      - 221
      - 0.55%
-     - 915
-     - 1.31%
+     - 452
+     - 0.65%
    * - ``cfg_clk`` / ``core_clk`` hops
      - 0
      - 0.00%
-     - 925
-     - 1.32%
+     - 773
+     - 1.12%
    * - scan hops between trees in ``shift``
      - 10
-     - 0.02%
-     - 31
+     - 0.03%
+     - 27
      - 0.04%
    * - others: scan inputs within one tree
-     - 655
-     - 1.63%
-     - 1,104
-     - 1.60%
+     - 652
+     - 1.81%
+     - 1,082
+     - 1.59%
    * - others: data within one tree
-     - 22
-     - 0.05%
-     - 1,338
-     - 1.97%
+     - 21
+     - 0.06%
+     - 1,831
+     - 2.75%
    * - others: SRAM inputs
      - 117
-     - 0.29%
-     - 609
-     - 0.87%
+     - 0.30%
+     - 790
+     - 1.15%
    * - others: output ports
      - 0
      - 0.00%
-     - 417
-     - 0.60%
+     - 394
+     - 0.57%
    * - others: input ports
-     - 3
-     - 0.01%
-     - 267
-     - 0.38%
+     - 1
+     - 0.00%
+     - 193
+     - 0.31%
    * - others: data between two trees
-     - 62
+     - 61
      - 0.15%
-     - 885
-     - 1.72%
+     - 70
+     - 0.10%
    * - all
-     - 1,450 (105.7 um2)
-     - 3.62%
-     - 6,527 (504.1 um2)
-     - 9.90%
+     - 1,443 (111.8 um2)
+     - 3.82%
+     - 5,899 (446.3 um2)
+     - 8.85%
    * - budget
      -
      - 8%
@@ -597,23 +600,20 @@ their ECOs.
      - 10%
 
 In the partition the lane inputs are the ``rx_data`` pins into the capture
-register (186 buffers) and the elastic buffer's write port, and the scan
-hops are the ``scan_in`` pins, which the top drives from other trees. At the
-top the lane inputs are the ``rx_data`` pins of the partitions in ``shift``,
-where the ECO may delay them behind their port buffers, and the scan hops are
-the ``scan_in`` ports into the first flop of each chain. No hop between two
-of the block's trees, each of which has a lockup latch, took a buffer. The
-top's boundary buffers sit on the partitions' outputs into its ``core_clk``
-registers (lane data and the register read bus), the ``cfg_clk`` /
-``core_clk`` hops are the register bridge and the frequency steering's
-settings from the register file, the input ports are the AXI4-Lite inputs
-and the output ports the video outputs. Data between two trees covers paths
-whose start and end points hang from different clocks, mostly the crossings
-between rx and core clocks in the partition and the pixel FIFOs' entries
-into their read registers at the top, which only ``shift`` times. The top's
-ECO added 971 HB4xp67 delay cells, which give about twice a BUFx2's delay
-for their area, 793 of them on those pixel FIFO paths. The flow's hold
-repair before the ECO used BUFx2 only (5,556 cells).
+register and the elastic buffer's write port, and the scan hops are the
+``scan_in`` pins, which the top drives from other trees. At the top the lane
+inputs are the ``rx_data`` pins of the partitions in ``shift``, where the
+ECO may delay them behind their port buffers, and the scan hops are the
+``scan_in`` ports into the first flop of each chain. The top's boundary
+buffers sit on the partitions' outputs into its ``core_clk`` registers (lane
+data and the register read bus), the ``cfg_clk`` / ``core_clk`` hops are the
+register bridge and the frequency steering's settings from the register
+file, the input ports are the AXI4-Lite inputs and the output ports the
+video outputs. Data between two trees covers paths whose start and end
+points hang from different clocks, mostly the crossings between rx and core
+clocks in the partition. The top's tree stage repaired hold with BUFx2 only
+(5,340 cells), and its ECO added 559 HB4xp67 delay cells, which give about
+twice a BUFx2's delay for their area.
 
 Correction latency
 ==================
@@ -666,29 +666,26 @@ Known limits and estimates
    * - SRAM layout
      - The kit's SRAMs have no layout, so their cells in both GDS files are
        empty. The chip must place real macros of the same outline and pins.
-   * - top not signed off
-     - Run 024 fails sign-off on 56, 80 and 1 corner-spacing markers on M2,
-       M3 and M4 (115 of them also in the DRC deck's drawn windows), left by
-       the ECO's routing against held wires, and on a clock-pin slew of
-       62.9 ps at TT against 60 ps on seven pins of one pixel FIFO leaf.
-       ``signoff/pending`` lists each item with its figure.
    * - flat timing
-     - Flat timing of run 024 misses hold in ``shift`` inside ``u_lane4``
-       by up to 108 ps at FF, where the top delivers the partition's
-       ``scan_clk`` and ``core_clk`` pins 51.9 ps apart at SS, and in
-       ``func`` at the partition boundary by 7.8 ps at TT and 23.3 ps at FF,
-       where the partition's view reads the path better than its netlist.
-       Sign-off, which times the partitions by their views, reads hold of
-       at least +1.3 ps at every corner in both modes.
+     - Flat timing of run 026 on sign-off's netlists and SPEF misses hold
+       in ``shift`` inside the partitions between their rx and core trees
+       (-25.2, -44.4 and -59.5 ps at SS, TT and FF) and in ``func`` at FF
+       on a ``scan_out`` path into a lockup latch (-9.1 ps), and reads
+       ``core_clk`` skew of 115.5 ps through the hierarchy and 94.8 ps at
+       the top's own registers at SS. Sign-off, which times the partitions
+       by their views, reads hold of at least +1.2 ps at every corner in
+       both modes. The partition is signed off with a BUFx2 driving its
+       ``scan_clk`` port, and integration must deliver its ``scan_clk``
+       and ``core_clk`` pins together in ``shift``.
    * - hand-off constraints' timing
      - The read-back of the top's flat constraints loads all three corners
        in one session, where a divided clock's latency mixes the corners,
-       and reads ``func`` hold of -22.6 and -8.6 ps at SS and TT on run
-       024. Sign-off, one corner a session, reads +17.7 and +8.4 ps.
+       and reads ``func`` hold of -18.4 and -4.4 ps at SS and TT on run
+       026. Sign-off, one corner a session, reads +24.3 and +12.7 ps.
    * - ``cfg_clk`` lead
-     - 134.1, 94.0 and 67.8 ps at SS, TT and FF against the planned 100 to
+     - 135.7, 96.5 and 71.0 ps at SS, TT and FF against the planned 100 to
        150 ps. The lead shrinks with the delays, and the hops' hold passes
-       at every corner in sign-off (run 024).
+       at every corner in sign-off (run 026).
    * - top IR drop and power
      - The top's drop takes the partitions' and SRAMs' power as estimates,
        and the block's total power above adds two runs.

@@ -1016,13 +1016,13 @@ the setup of the ``core_clk`` to ``cfg_clk`` hops, which loses the same.
 With the top's ``core_clk`` registers in the partitions' leaf band (about
 500 ps at SS) and ``cfg_clk`` within 420 ps, the lead cannot be much below
 100 ps, and 125 ps keeps it inside the planned 100 to 150 ps at SS. As
-built (run 024, flat timing on sign-off's netlists and parasitics, mid-point
-of early and late arrival) the ``cfg_clk`` registers arrive at 357.2 to
-385.9 ps at SS, 34 ps inside the limit, and lead the top's ``core_clk``
-registers by 134.1 ps at SS, 94.0 ps at TT and 67.8 ps at FF on the means.
-The lead shrinks with the delays at the faster corners, below the planned
-range at TT and FF. The hold repair put 925 buffers on those hops, and
-sign-off's hold check passes on them at every corner in both modes (run 024).
+built (run 026, flat timing on sign-off's netlists and parasitics, mid-point
+of early and late arrival) the ``cfg_clk`` registers arrive at 352.4 to
+393.7 ps at SS, 26 ps inside the limit, and lead the ``core_clk`` registers
+by 135.7 ps at SS, 96.5 ps at TT and 71.0 ps at FF on the means. The lead
+shrinks with the delays at the faster corners, below the planned range at
+TT and FF. The hold repair put 773 buffers on those hops, and sign-off's
+hold check passes on them at every corner in both modes (run 026).
 The crossings between ``cfg_clk`` and ``core_clk`` (the register bridge) are
 timed as synchronous paths with that offset and take hold delay where
 needed. ``rx_clk`` stays in its partition's west part and is kept short,
@@ -1603,24 +1603,23 @@ from its ``workload`` run at commit 718a2a7.
    * - hold-buffer area, partition
      - hold buffers over standard-cell area
      - at most 8%
-     - 3.6% (106 um2), routed after the ECO
-     - run 023
+     - 3.82% (111.8 um2), routed after the ECO
+     - run 025
    * - hold-buffer area, top
      - hold buffers over standard-cell area
      - at most 10%
-     - 9.90% (504.1 um2) after the ECO, on the present tree with the port
-       buffers
-     - run 024
+     - 8.85% (446.3 um2) after the ECO, with the port buffers
+     - run 026
    * - utilization, partition
      - by sign-off, routed after the ECO
      - at most 54%
-     - 53.4%
-     - run 023
+     - 53.5%
+     - run 025
    * - utilization, top
      - by the floorplan check, routed after the ECO
      - at most 52%
-     - 50.9%, with the port-buffer strip
-     - run 024
+     - 50.7%, with the port-buffer strip
+     - run 026
 
 The top's sign-off timing takes each partition from its routed Liberty views
 and the SRAMs from their typical-only views, so paths through them are

@@ -86,11 +86,6 @@ Three faults of the flow showed on the way and are mended:
   checksum (commit ``b3dfecd``). The first session's result was given the checksum of its
   unchanged input by hand.
 
-.. figure:: 026-frlrx-routed.png
-
-   The top after the ECO's fourth session: the eight partitions in the west column, the
-   port-buffer strip along the west edge, and the rate-buffer SRAM pairs in the east region.
-
 Flat timing in shift (probe)
 ----------------------------
 
@@ -140,5 +135,162 @@ places the top's registers in the partitions' leaf band by that estimate, which 
 top's tree about 60 ps slower than the routed top, so the band was missed on the early side.
 Not yet found: why the estimate and the routed top differ more than on run 024.
 
-Not run on run 026 at the time of this record: the ECO's remaining sessions and last route,
-sign-off, the own scripts and the hand-off.
+Last route and the session after it
+-----------------------------------
+
+The ECO's twelve sessions ended at setup +35.6 ps and hold +22.9 ps in func at SS, and the
+last route, a plain route of the whole block, ended with no marker after 90.5 minutes: its
+first three passes only found the 463 spacing markers that the sessions' routing had left
+against held wires, and the next two repaired them (463, 463, 463, 74, 0). Run 024's last
+route had stopped twice on DRT-1231 at this point.
+
+A first whole sign-off run on that database failed on one pin, the cfg_clk divider's scan
+enable::
+
+    FAIL  electrical   11 of 13 items passed
+          fail slew/func/SS: 1 pins over; worst cfg_div_q$_SDFF_PP0_/SE 0.3247 ns (at most 0.32)
+
+The divider flop sits at the core_clk root in the south, 121 um from the scan-enable buffer
+that feeds it and 46 other pins. The func sessions at SS had seen it (one pin over slew before
+and after them), but resizing cannot shorten the wire. The same run found no miss under the
+pending rows for clock-pin slew and routing, which were removed. The ECO now gives such a load
+a buffer halfway along its wire, and a func session at SS follows the last route (commit
+``3d6e1d1``). That session first stopped, since the last route had written no SPEF; the last
+route now writes one, and a session whose input has none extracts it in a run of its own::
+
+    [INFO FLW-0994] .../6_eco_13_route_slow.spef extracted for this session
+    [INFO FLW-0951] before func slow: setup 36.3 ps (0 failing), hold 24.3 ps (0 failing), 1 pins over slew or capacitance limits
+    [INFO FLW-0993] cfg_div_q$_SDFF_PP0_/SE: 121 um from its driver, buffered halfway by slew_repeater_0
+    [INFO FLW-0952] 1 cells new, resized or moved, 2 nets routed again
+    [INFO FLW-0951] after func slow: setup 36.2 ps (0 failing), hold 24.3 ps (0 failing), 0 pins over slew or capacitance limits
+
+.. figure:: 026-frlrx-routed.png
+
+   The top's final database: the eight partitions in the west column, the port-buffer strip
+   along the west edge, and the rate-buffer SRAM pairs in the east region.
+
+Sign-off
+--------
+
+The whole sign-off run on the final database (``signoff run signoff/frlrx.toml --record``, 65
+minutes at 6 cores beside other runs) passes every check::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  clocks       19 of 19 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS frlrx: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - run 024
+     - run 026
+   * - verdict
+     - SIGNOFF FAIL (drc; routing and clocks open)
+     - SIGNOFF PASS
+   * - setup at SS, func
+     - +26.1 ps
+     - +36.5 ps
+   * - hold at SS / TT / FF, func
+     - +17.7 / +8.4 / +1.3 ps
+     - +24.3 / +12.7 / +1.2 ps
+   * - hold at SS / TT / FF, shift
+     - +14.0 / +13.1 / +1.3 ps
+     - +17.1 / +10.3 / +1.2 ps
+   * - routing markers, DRC violations
+     - 137, 115
+     - 0, 0
+   * - clock-pin slew at TT
+     - 62.9 ps
+     - 32.9 ps
+   * - static IR drop
+     - 1.81%
+     - 1.81% (12.7 mV)
+   * - power at TT on the workload, with each partition's 17.75 mW
+     - -
+     - 187.0 mW
+   * - mutants caught
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+   * - die area
+     - -
+     - 74,443 um2 (goal 75,000 um2)
+
+The top's sign-off times each partition by its routed Liberty views and the rate-buffer SRAMs
+by their typical-only views, so paths through them are estimates; flat timing below reads both
+levels' netlists.
+
+Own checks
+----------
+
+On the final database every own check passes: floorplan (utilization 50.7% of the core less
+the partitions, 25 channels up to 12.000 um, 304 lane ports buffered in the strip), eight scan
+chains of 2,932 or 2,933 flops with 3 to 5 lockups each, shifted through in simulation (8,863
+cycles), 29 lockups, signal layers M1 to M7, SLVT 4.3% of cells, and hold buffers 5,899 cells,
+446.3 um2, 8.85% of cell area against 10% (5,340 BUFx2 from the tree stage, 559 HB4xp67 from
+the ECO; run 024: 6,527 cells, 9.90%).
+
+Flat timing
+-----------
+
+``make frlrx-flat`` on sign-off's netlists and SPEF of both levels (the top's TT on the flow's
+SPEF, since sign-off extracts SS and FF)::
+
+    PASS flat func slow: hold worst slack 20.1 ps (u_lane0/u_regs.reg_rdata[22]$_SDFF_PP0_/QN to bus_rdata[22]$_DFF_P_/D)
+    PASS flat func slow: setup worst slack 3.3 ps (scan_in[4] to u_port1.u_parser.head_q[58]$_DFF_P_/SI)
+    FAIL flat func slow: core_clk skew through the hierarchy 115.5 ps (437.4 to 552.9 ps), limit 100 ps
+    FAIL flat func slow: core_clk skew at the top's own registers 94.8 ps (437.4 to 532.2 ps), limit 80 ps
+    PASS flat func slow: cfg_clk leads the core_clk registers by 135.7 ps (means), planned 100 to 150 ps
+    PASS flat func typical: hold worst slack 3.5 ps (u_lane3/u_fec.u_descramble.out_data[4]$_DFF_P_/QN to lane_data_q[100]$_DFF_P_/D)
+    FAIL flat func fast: hold worst slack -9.1 ps (u_lane0/u_fec.u_chien_forney.search[140]$_DFF_P_/QN to scan_lockup_0_3/D)
+    FAIL flat shift slow: hold worst slack -25.2 ps (u_lane0/u_overflow_sync.src_toggle_q$_SDFFE_PP0P_/QN to u_lane0/u_overflow_sync.u_sync.meta_q$_DFF_P_/D)
+    FAIL flat shift typical: hold worst slack -44.4 ps (u_lane0/u_align.offset[1]$_SDFFE_PP0P_/QN to u_lane0/u_regs.u_offset_sync.meta_q[1]$_DFF_P_/D)
+    FAIL flat shift fast: hold worst slack -59.5 ps (u_lane6/u_count_cross.send_q[17]$_SDFFE_PP0P_/QN to u_lane6/u_count_cross.delta[17]$_SDFF_PP0_/D)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing
+     - run 024
+     - run 026
+   * - func hold at SS / TT / FF
+     - +2.0 / -7.8 / -23.3 ps
+     - +20.1 / +3.5 / -9.1 ps
+   * - shift hold at SS / TT / FF
+     - -80.5 / -98.0 / -108.0 ps
+     - -25.2 / -44.4 / -59.5 ps
+   * - core_clk skew through the hierarchy, SS / TT / FF
+     - 74.8 / 73.8 / 75.3 ps
+     - 115.5 / 107.0 / 103.3 ps
+   * - core_clk skew at the top's own registers, SS / TT / FF
+     - under 80 ps
+     - 94.8 / 88.0 / 85.2 ps
+   * - cfg_clk lead, SS / TT / FF
+     - 134.1 / 94.0 / 67.8 ps
+     - 135.7 / 96.5 / 71.0 ps
+
+The ``shift`` misses inside the partitions have a cause in the partition, which is signed off
+with sign-off's BUFx2 driving its ``scan_clk`` port into a 150 um wire to its rx root mux: its
+own timing has the rx tree 48 ps later at FF than behind the top's spine.
+
+The skew has two parts. Against the routed top at SS (the top's
+own timing with extracted parasitics), the tree stage's estimate read the top's registers 28 ps
+late and the partitions' pins 22 ps early, so the top's registers fell below the partitions'
+band. And the top's own tree spreads its registers over about 100 ps at SS by that timing, with
+the north leaves, farthest from the south root, latest (``clkbuf_leaf_42`` to ``_48``, 566 to
+571 ps) and port 1's gated pixel FIFO and merge leaves earliest (477 to 482 ps).
+
+Hand-off
+--------
+
+``make handoff`` on the final databases wrote the 23 files with their manifest in 15.9 minutes
+(the top's views, read-back and manifest again after the last session). The read-back of the
+top's flat constraints on the hand-off's own files gives the same figures as from the sources,
+with ``func`` hold at -18.40 / -4.37 / +1.19 ps at SS / TT / FF in its one session with all
+three corners loaded (integration notes, known limits) and ``shift`` hold +19.71 / +15.85 /
++6.41 ps.
+

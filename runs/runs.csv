@@ -24,4 +24,4 @@ run,level,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area 
 023,frl_lane,eco with last route; whole sign-off SIGNOFF PASS,+180.3 (sign-off func SS),0,"+6.7 shift FF (sign-off)",0,0,"2,922 um2 of cells, of which 106 um2 hold buffers (3.6%); 53.4%",b329bac (not landed; files in 269be63 to 6f5477a)
 024,frlrx,eco (12 sessions; last route stopped on DRT-1231); whole sign-off SIGNOFF FAIL (drc; routing and clocks open),+26.1 (sign-off func SS),0,"+1.3 FF func and shift (sign-off)",0,"137 routing markers (corner spacing); 115 DRC (M2.S.6, M3.S.6)","5,092 um2 of cells, of which 504 um2 hold buffers (9.90%); 50.9%",f7c55ee (not landed; files in 269be63 to 6f5477a)
 025,frl_lane,"from an empty build folder: route, ECO with last route, views; whole sign-off SIGNOFF PASS",+149.1 (sign-off func SS),0,"+8.5 FF func and shift (sign-off)",0,0,"2,928 um2 of cells, of which 112 um2 hold buffers (3.82%); 53.5%",b2b4e2f (stages from 2184252)
-026,frlrx,"tree with a scan_clk spine, route (0 markers); ECO in its sessions at the record; flat timing probes on ECO sessions 3 and 4",+122.7 (flow final report SS before ECO; +35.6 func SS ECO session),0,"-2.8 func FF / -65.9 shift FF (flat timing probes)",0,0,not yet measured,6ad5542 (stages from 79876a4)
+026,frlrx,"tree with a scan_clk spine, route (0 markers), ECO of 14 sessions with last route (0 markers); whole sign-off SIGNOFF PASS; flat timing misses shift hold, func hold at FF and core_clk skew",+36.5 (sign-off func SS),0,"+1.2 FF func and shift (sign-off); -59.5 shift FF (flat timing)",0,0,"5,041 um2 of cells, of which 446 um2 hold buffers (8.85%); 50.7%",3d6e1d1 (stages from 79876a4)

@@ -18,16 +18,16 @@ frl_lane,wire_length_um,97497.4
 frlrx,bench_lane_gbps,12.0032
 frlrx,bench_port_mpixel_s,1188
 frlrx,bench_rs_latency_cycles,12
-frlrx,cell_area_um2,5091.5
+frlrx,cell_area_um2,5040.9
 frlrx,core_area_um2,73339.2
 frlrx,die_area_um2,74442.6
 frlrx,excepted_endpoints,1298
 frlrx,exceptions,18
-frlrx,hold_slack_ns,0.001338
+frlrx,hold_slack_ns,0.00119
 frlrx,max_delays_ns,3.5
 frlrx,period_ns,1
-frlrx,power_mw,187.117
-frlrx,setup_slack_ns,0.026051
+frlrx,power_mw,187.044
+frlrx,setup_slack_ns,0.036491
 frlrx,synth_cells,25660
 frlrx,timed_endpoints,31124
-frlrx,wire_length_um,242134
+frlrx,wire_length_um,241355
