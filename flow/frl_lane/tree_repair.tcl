@@ -74,6 +74,53 @@ foreach {gate pins} $gates {
   utl::info FLW 971 [format "%s: %d delay buffers, %d registers from %.1f to %.1f ps, free registers %.1f ps" \
     [$gate getName] $count [llength $pins] $before $arrival $target]
 }
+
+# scan_clk in shift
+# scan_clk enters at the east edge and runs the length of the partition to the rx root mux, while
+# core_clk meets its first buffer at its pin. With the pin's own driver on that wire, the rx tree
+# came 36 ps later behind sign-off's BUFx2 at FF than behind the top's spine, and the top's views
+# showed the wire as a lumped load, so flat timing in shift failed hold by 65.9 ps between the two
+# trees (run 026). A strong buffer at the pin now drives the wire, and delay buffers ahead of it
+# bring the rx registers' mean arrival in shift to the core registers', so that hops between the
+# trees hold when the top sends both pins together.
+set_case_analysis 1 [get_ports test_mode]
+set scan_net [$block findNet scan_clk]
+set scan_loads {}
+foreach iterm [$scan_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend scan_loads $iterm
+  }
+}
+set pin_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+set east [[$block getDieArea] xMax]
+set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set driver_x [expr { $east - 2 * $dbu - [$driver_master getWidth] }]
+set driver_net [add_buffer BUFx12f_ASAP7_75t_L scan_clk_pin_buffer $scan_net $driver_x $pin_y]
+move_loads $scan_loads $driver_net
+set first_input [[$block findInst scan_clk_pin_buffer] findITerm A]
+
+set rx_root [[[$block findInst u_rx_clock_mux.u_mux] findITerm Y] getNet]
+set rx_pins [sta_clock_pins [register_leaf_nets $rx_root]]
+set core_pins [get_pins [all_registers -clock [get_clocks core_clk] -clock_pins]]
+estimate_parasitics -placement
+set target [mean_arrival $core_pins]
+set arrival [mean_arrival $rx_pins]
+set before $arrival
+set count 0
+set x $driver_x
+while { $arrival < $target - 5.0 && $count < 24 } {
+  set x [expr { $x - [$buffer_master getWidth] }]
+  set delay_net [add_buffer BUFx2_ASAP7_75t_L scan_clk_delay$count $scan_net $x $pin_y]
+  move_loads [list $first_input] $delay_net
+  set first_input [[$block findInst scan_clk_delay$count] findITerm A]
+  incr count
+  estimate_parasitics -placement
+  set arrival [mean_arrival $rx_pins]
+}
+utl::info FLW 972 [format "scan_clk: pin buffer and %d delay buffers, %d rx registers from %.1f to %.1f ps, core registers %.1f ps" \
+  $count [llength $rx_pins] $before $arrival $target]
+
 unset_case_analysis [get_ports test_mode]
 detailed_placement
 estimate_parasitics -placement

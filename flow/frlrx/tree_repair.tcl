@@ -387,6 +387,65 @@ proc tune_chain { label count target sinks } {
 # Arrivals are measured with the functional clocks alone: with test_mode free, a pin's latest
 # arrival was scan_clk's, over its own long net.
 set_case_analysis 0 [get_ports test_mode]
+
+# leaf balance
+# The tree builder left the top's own core_clk registers 100 ps apart at SS on the routed top of
+# run 026: the north leaves, farthest from the root, latest, and port 1's gated leaves earliest.
+# Each leaf whose registers arrive more than 8 ps before the leaves' 95th percentile gets buffers
+# ahead of its driver until they reach it. The chains below then move the whole tree to its
+# target.
+proc leaf_groups { pins } {
+  set groups [dict create]
+  foreach pin $pins {
+    set net [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK] getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    set driver [leaf_driver $net]
+    if { $driver != "NULL" && [regexp {^(BUF|ICG)} [[$driver getMaster] getName]] } {
+      dict lappend groups [$driver getName] $pin
+    }
+  }
+  return $groups
+}
+
+set leaf_groups [leaf_groups [top_register_pins core_clk]]
+set leaf_means [lsort -real [lmap {name pins} $leaf_groups { mean_arrival $pins }]]
+set leaf_target [lindex $leaf_means [expr { int(0.95 * ([llength $leaf_means] - 1)) }]]
+set balance_width [[[ord::get_db] findMaster BUFx2_ASAP7_75t_L] getWidth]
+set balance_count [dict create]
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  set inserted 0
+  dict for {name pins} $leaf_groups {
+    set arrival [mean_arrival $pins]
+    if { $arrival >= $leaf_target - 8.0 } {
+      continue
+    }
+    set driver [$block findInst $name]
+    set input [$driver findITerm [expr { [string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A" }]]
+    lassign [$driver getLocation] x y
+    set count [expr { $pass == 0 ? max(1, int(($leaf_target - $arrival) / 20.0)) : 1 }]
+    for { set index 0 } { $index < $count } { incr index } {
+      set number [expr { [dict exists $balance_count $name] ? [dict get $balance_count $name] : 0 }]
+      dict set balance_count $name [expr { $number + 1 }]
+      set label [string map {\\ {} . _ [ _ ] _} $name]_balance$number
+      set output_net [add_buffer BUFx2_ASAP7_75t_L $label [$input getNet] [expr { $x - ($number + 1) * $balance_width }] $y]
+      move_loads [list $input] $output_net
+      incr inserted
+    }
+  }
+  if { $inserted == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
+set leaf_after [lsort -real [lmap {name pins} $leaf_groups { mean_arrival $pins }]]
+utl::info FLW 983 [format "leaf balance: %d leaves from %.1f to %.1f ps, target %.1f ps, %d buffers, now %.1f to %.1f ps" \
+  [dict size $leaf_groups] [lindex $leaf_means 0] [lindex $leaf_means end] $leaf_target \
+  [::tcl::mathop::+ 0 {*}[dict values $balance_count]] [lindex $leaf_after 0] [lindex $leaf_after end]]
+detailed_placement
+estimate_parasitics -placement
+
 lassign [clock_tree_path $::env(PARTITION_DIR)/frl_lane_slow.lib core_clk] partition_min partition_max
 set partition_latency [expr { ($partition_min + $partition_max) / 2.0 }]
 set partition_pin [mean_arrival [get_pins u_lane*/core_clk]]
@@ -399,7 +458,9 @@ utl::info FLW 965 [format "partition pins %.1f ps, partition latency %.1f to %.1
   $partition_pin $partition_min $partition_max $cfg_natural]
 delay_chain core_clk_spine [list [[$block findInst core_clk_spine_root] findITerm A]] \
   [expr { $core_target - $partition_latency }] [get_pins u_lane*/core_clk]
-delay_chain core_clk_tree $core_tree_loads $core_target [top_register_pins core_clk]
+# The top's own registers aim 40 ps past the partitions' band: against the routed top of run 026
+# this stage read them 28 ps late and the partition pins 22 ps early.
+delay_chain core_clk_tree $core_tree_loads [expr { $core_target + 40.0 }] [top_register_pins core_clk]
 # The cfg_clk registers lead the core_clk registers by 125 ps where their 420 ps insertion
 # limit allows it with 20 ps to spare, and by more where it does not.
 set cfg_latest [tcl::mathfunc::max {*}[lmap pin [top_register_pins cfg_clk] { get_property $pin arrival_max_rise }]]
