@@ -392,8 +392,8 @@ set_case_analysis 0 [get_ports test_mode]
 # The tree builder left the top's own core_clk registers 100 ps apart at SS on the routed top of
 # run 026: the north leaves, farthest from the root, latest, and port 1's gated leaves earliest.
 # Each leaf whose registers arrive more than 8 ps before the leaves' 95th percentile gets buffers
-# ahead of its driver until they reach it. The chains below then move the whole tree to its
-# target.
+# ahead of its driver until they reach it, and the chains below then move the whole tree to its
+# target (flat timing on the trial top of run 027: 69.4 ps at SS against 94.8 ps).
 proc leaf_groups { pins } {
   set groups [dict create]
   foreach pin $pins {
@@ -458,9 +458,7 @@ utl::info FLW 965 [format "partition pins %.1f ps, partition latency %.1f to %.1
   $partition_pin $partition_min $partition_max $cfg_natural]
 delay_chain core_clk_spine [list [[$block findInst core_clk_spine_root] findITerm A]] \
   [expr { $core_target - $partition_latency }] [get_pins u_lane*/core_clk]
-# The top's own registers aim 40 ps past the partitions' band: against the routed top of run 026
-# this stage read them 28 ps late and the partition pins 22 ps early.
-delay_chain core_clk_tree $core_tree_loads [expr { $core_target + 40.0 }] [top_register_pins core_clk]
+delay_chain core_clk_tree $core_tree_loads $core_target [top_register_pins core_clk]
 # The cfg_clk registers lead the core_clk registers by 125 ps where their 420 ps insertion
 # limit allows it with 20 ps to spare, and by more where it does not.
 set cfg_latest [tcl::mathfunc::max {*}[lmap pin [top_register_pins cfg_clk] { get_property $pin arrival_max_rise }]]
