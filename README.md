@@ -25,7 +25,9 @@ top's own tree leaves its north leaves latest. The planned `cfg_clk` lead of 100
 item is in [signoff/pending](signoff/pending) with its figure, cause and attempts. `make signoff` has not run end
 to end in one session: its stages ran by their own targets, over two sessions for runs 025 and 026.
 
-Release 1.0 is cut from the final databases of runs 025 and 026, and `make handoff` writes its views from them.
+Release 1.0 is commit 7c425b5 (tag `release-1.0`), cut from the final databases of runs 025 and 026, from which
+`make handoff` writes its views. Later commits change the flow for the next runs (run 027, a trial) and have not
+been built end to end.
 
 RTL freeze is declared on the RTL of commit 5fa8db8, which `rtl/` has kept since. The whole sign-off runs of both
 levels called for no change to the RTL: every miss since has been one of layout, clock structure, hold repair or
