@@ -358,9 +358,11 @@ Findings
        (-25.2 / -44.4 / -59.5 ps): the partition is signed off with a BUFx2
        driving its ``scan_clk`` port into a 150 um wire to its rx root mux,
        48 ps slower at FF than the top's spine, and the twin spines route
-       40 ps apart. Next: buffer the partition's ``scan_clk`` pin and balance
-       its rx tree to its core tree in ``shift``, and align the spines in the
-       top's ECO by extracted parasitics
+       40 ps apart. Run 027 (trial) buffers the pin and balances the rx tree
+       to the core tree in ``shift`` inside the partition (partition timing
+       passes, hold +6.0 ps at FF); its top's spines routed 67 ps apart the
+       other way (-60.2 ps at FF). Next: align the spines in the top's ECO by
+       extracted parasitics
    * - I-11
      - The partition's Liberty views give each output one clock-to-output
        arc, which follows the longest path. At FF on the routed partition
@@ -401,7 +403,9 @@ Findings
        the partitions after the route by extracted parasitics.
      - flat timing in ``func``
      - fails on run 026: 115.5 ps through the hierarchy and 94.8 ps at the
-       top's own registers at SS
+       top's own registers at SS; the leaf balance on run 027 (trial,
+       before an ECO) gives 69.4 / 64.7 / 62.8 ps at the top's own registers
+       and 110.3 / 91.7 / 82.3 ps through the hierarchy at SS / TT / FF
 
 Tests and runs
 ==============

@@ -275,14 +275,15 @@ SPEF, since sign-off extracts SS and FF)::
 
 The ``shift`` misses inside the partitions have a cause in the partition, which is signed off
 with sign-off's BUFx2 driving its ``scan_clk`` port into a 150 um wire to its rx root mux: its
-own timing has the rx tree 48 ps later at FF than behind the top's spine.
+own timing has the rx tree 48 ps later at FF than behind the top's spine. Run 027 records the
+cause and a change to the partition's tree.
 
 The skew has two parts. Against the routed top at SS (the top's
 own timing with extracted parasitics), the tree stage's estimate read the top's registers 28 ps
 late and the partitions' pins 22 ps early, so the top's registers fell below the partitions'
 band. And the top's own tree spreads its registers over about 100 ps at SS by that timing, with
 the north leaves, farthest from the south root, latest (``clkbuf_leaf_42`` to ``_48``, 566 to
-571 ps) and port 1's gated pixel FIFO and merge leaves earliest (477 to 482 ps).
+571 ps) and port 1's gated pixel FIFO and merge leaves earliest (477 to 482 ps). Run 027 tries a leaf balance at the tree stage.
 
 Hand-off
 --------
