@@ -156,13 +156,17 @@ and after them), but resizing cannot shorten the wire. The same run found no mis
 pending rows for clock-pin slew and routing, which were removed. The ECO now gives such a load
 a buffer halfway along its wire, and a func session at SS follows the last route (commit
 ``3d6e1d1``). That session first stopped, since the last route had written no SPEF; the last
-route now writes one, and a session whose input has none extracts it in a run of its own::
+route now writes one. The session ran with a fallback, since removed, that extracted the missing
+SPEF in a run of its own::
 
     [INFO FLW-0994] .../6_eco_13_route_slow.spef extracted for this session
     [INFO FLW-0951] before func slow: setup 36.3 ps (0 failing), hold 24.3 ps (0 failing), 1 pins over slew or capacitance limits
     [INFO FLW-0993] cfg_div_q$_SDFF_PP0_/SE: 121 um from its driver, buffered halfway by slew_repeater_0
     [INFO FLW-0952] 1 cells new, resized or moved, 2 nets routed again
     [INFO FLW-0951] after func slow: setup 36.2 ps (0 failing), hold 24.3 ps (0 failing), 0 pins over slew or capacitance limits
+
+``insert_buffer`` adds a suffix of its own to the name it is given, so the repeater is
+``slew_repeater_09247`` in the database; the log line now names the instance as placed.
 
 .. figure:: 026-frlrx-routed.png
 

@@ -135,6 +135,14 @@ proc unreached_pins { route_log } {
   return $pins
 }
 
+# Extraction drops the router's patches from the database in memory, so it runs only after the
+# session's database is written.
+proc write_extracted_spef { spef } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
+
 # last route
 # The router checks no corner spacing between its own wires and special wiring, so the
 # sessions' routes leave such markers against held wires (159 on the partition, found by
@@ -218,31 +226,15 @@ if { $mode eq "route" } {
   write_db $output
 
   # the SPEF, for a session after the last route
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef [file rootname $output].spef
+  write_extracted_spef [file rootname $output].spef
   utl::info FLW 955 [format "last route took %.1f min" [expr { ([clock seconds] - $started) / 60.0 }]]
   exit
 }
 
 # parasitics, then constraints
 # Extraction drops the router's patches from the database in memory, so a session routes only
-# a database that it has not extracted. It reads the SPEF that the session before it wrote, and
-# where there is none (a last route of run 026, which wrote none) it extracts one in a run of its
-# own.
-set input_spef [file rootname $input].spef
-if { ![file exists $input_spef] } {
-  set extract_script $::env(OBJECTS_DIR)/${session}_extract.tcl
-  set channel [open $extract_script w]
-  puts $channel "read_db $input"
-  puts $channel "define_process_corner -ext_model_index 0 X"
-  puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-  puts $channel "write_spef $input_spef"
-  close $channel
-  exec openroad -no_init -no_splash -exit $extract_script >@ stdout 2>@ stderr
-  utl::info FLW 994 "$input_spef extracted for this session"
-}
-read_spef $input_spef
+# a database that it has not extracted. It reads the SPEF that the session before it wrote.
+read_spef [file rootname $input].spef
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/$::env(DESIGN_NAME).$mode.sdc
 
@@ -504,10 +496,11 @@ if { $electrical && [sta::max_slew_violation_count] } {
     if { $distance < 40.0 } {
       continue
     }
-    set buffer_name [unique_name $block slew_repeater_]
+    # insert_buffer makes the names unique itself, so the buffer is found from the load
     insert_buffer -buffer_cell [get_lib_cells */BUFx4_ASAP7_75t_R] -load_pins [get_pins $name] \
       -location [list [expr { ($x0 + $x1) / 2.0 / $dbu }] [expr { ($y0 + $y1) / 2.0 / $dbu }]] \
-      -buffer_name $buffer_name -net_name ${buffer_name}_net
+      -buffer_name slew_repeater -net_name slew_repeater_net
+    set buffer_name [[[[$iterm getNet] getFirstOutput] getInst] getName]
     utl::info FLW 993 [format "%s: %.0f um from its driver, buffered halfway by %s" $name $distance $buffer_name]
   }
   set electrical [electrical_misses]
@@ -820,9 +813,7 @@ write_db $output
 set routed [clock seconds]
 
 # the new SPEF, for this session's report and the next session
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [file rootname $output].spef
+write_extracted_spef [file rootname $output].spef
 read_spef [file rootname $output].spef
 report_misses after
 if { $corner eq "typical" && $clock_slew_limit > 0 } {
