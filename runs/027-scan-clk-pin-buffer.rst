@@ -106,6 +106,10 @@ Tree stage (placement estimate, SS)::
     [INFO FLW-0981] scan_clk_spine: last buffer BUFx4_ASAP7_75t_L, sinks' mean arrival 345.0 ps for a target of 345.3 ps
     [INFO FLW-0982] shift: u_lane2 scan_clk 344.9 ps, core_clk 345.3 ps, apart -0.5 ps
 
+.. figure:: 027-frlrx-routed.png
+
+   The trial top after its route, before an ECO: the same floorplan as run 026.
+
 The leaf balance added 1,166 BUFx2 (about 100 um2, 2% of the top's cell area). Detailed route
 ended with no marker (10,032, 1,028, 704, 4, 4, 0). The top had no ECO, so its own hold at the
 partition boundary is not repaired, and flat timing was read on its routed database with the

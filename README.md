@@ -15,7 +15,7 @@ port-buffer strip along the west edge, and the two rate-buffer SRAM pairs in the
 **Release 1.0 is not signed off.** Both levels pass their whole sign-off runs: the partition, rebuilt from its
 sources on an empty build folder, is SIGNOFF PASS in run 025 (setup +149.1 ps at SS, hold +8.5 ps at FF), and the
 top, built on the routed partition's views and taken through its ECO and a last plain route, is SIGNOFF PASS in run
-026 (setup +36.5 ps at SS, hold +1.2 ps at FF, no routing or DRC marker, hold buffers 8.85% of cell area). The project's own scripts pass at both levels except flat timing across the hierarchy, which
+026 (sign-off on commit 3d6e1d1; setup +36.5 ps at SS, hold +1.2 ps at FF, no routing or DRC marker, hold buffers 8.85% of cell area). The project's own scripts pass at both levels except flat timing across the hierarchy, which
 misses three targets on run 026: hold in `shift` inside the partitions (-25.2 / -44.4 / -59.5 ps at SS / TT / FF,
 between a partition's rx and core trees), hold in func at FF (-9.1 ps, a `scan_out` path into a lockup latch), and
 `core_clk` skew (115.5 ps through the hierarchy against 100 ps, 94.8 ps at the top's own registers against 80 ps,
