@@ -88,9 +88,10 @@ $(eval $(call stage_rule,frl_lane,finish,route))
 # trial of run 021 at 16 ps, which took utilization over 54%). A session whose route is left
 # with markers, or stops with DRT-1231, names the held nets in the way and runs a second time;
 # the last route runs a third time, on the whole block's guides, when its second attempt stops.
-# A session whose database was made from its input as it stands (the input's checksum is kept
-# beside it) is not run again, so that a stopped ECO goes on from the last session it saved. A
-# comparison of dates ran a saved session again once the stamp check had touched its input.
+# A session whose database was made from its input, its scripts and its settings as they stand
+# (their checksum is kept beside it) is not run again, so that a stopped ECO goes on from the
+# last session it saved. A comparison of dates ran a saved session again once the stamp check
+# had touched its input.
 # The sessions run a copy of the ECO script taken when the ECO starts: OpenROAD reads a script
 # as it runs it, and a session whose script was edited under it went on into the new text and
 # failed (run 025). The last session routes the whole
@@ -101,22 +102,28 @@ frl_lane_eco := $(BUILD)/frl_lane/results/asap7/frl_lane/eco
 eco_sessions = $(foreach margin,$(1) $(2),$(foreach mode,shift func,$(foreach corner,fast typical slow,$(mode):$(corner):$(margin)))) \
   route:slow:0
 frl_lane_eco_sessions := $(call eco_sessions,12,6)
+# Hold between the partition's rx and core trees in shift, by corner: a tenth of the top's pin
+# arrival for the two spines' derates (225, 270 and 345 ps at FF, TT and SS on run 027's top),
+# 5 ps for the alignment of the two pins and 5 ps for flat timing's reading inside a partition.
+frl_lane_cross_hold := fast 33 typical 37 slow 45
 frl_lane_eco_typical := $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
 .PHONY: frl_lane-eco
 frl_lane-eco: frl_lane-finish
 	mkdir -p $(frl_lane_eco)
 	cp flow/common/eco.tcl $(frl_lane_eco)/eco_script.tcl
+	scripts=$$(cat $(frl_lane_eco)/eco_script.tcl | sha256sum | cut -c1-64); \
 	input=$(call orfs_results,frl_lane)/6_final.odb; number=0; \
 	for session in $(frl_lane_eco_sessions); do \
 	  set -- $$(echo $$session | tr : ' '); number=$$((number + 1)); \
 	  output=$(frl_lane_eco)/6_eco_$${number}_$$1_$$2.odb; \
-	  digest=$$(sha256sum < $$input | cut -c1-64); \
+	  digest=$$({ sha256sum < $$input; echo $$scripts $$session; } | sha256sum | cut -c1-64); \
 	  if test -f $$output && test "$$(cat $$output.input 2>/dev/null)" = "$$digest"; then input=$$output; continue; fi; \
 	  blocked=$(BUILD)/frl_lane/objects/asap7/frl_lane/eco/6_eco_$${number}_$$1_$$2_blocked.txt; \
 	  rm -f $$blocked; \
 	  for attempt in 1 2 3; do \
 	    $(call orfs,frl_lane,finish) FLOW_VARIANT=eco run RUN_SCRIPT=$(frl_lane_eco)/eco_script.tcl \
 	      RUN_LOG_NAME_STEM=eco_$${number}_$$1_$$2_$$attempt CORNERS=$$2 TYPICAL_LIB_FILES='$(frl_lane_eco_typical)' \
+	      ECO_CROSS_HOLD_MARGIN='$(frl_lane_cross_hold)' \
 	      ECO_MODE=$$1 ECO_HOLD_MARGIN=$$3 ECO_ATTEMPT=$$attempt ECO_INPUT=$$input ECO_OUTPUT=$$output && break; \
 	    test $$attempt = 1 -a -f $$blocked || test $$attempt = 2 -a $$1 = route || exit 1; \
 	  done; \
@@ -266,24 +273,27 @@ $(eval $(call report_rules,frlrx,1200))
 frlrx_eco := $(BUILD)/frlrx/results/asap7/frlrx/eco
 # A func session at SS follows the last route and mends what is still over a limit there, which
 # on run 026 was the divider's scan enable pin, 4.7 ps over the slew limit.
-frlrx_eco_sessions := $(call eco_sessions,6,6) func:slow:6
+# An alignment session comes first. It brings each partition's scan_clk pin to its core_clk pin
+# in shift on the routed top (flow/frlrx/clock_align.tcl), at TT, between the corners.
+frlrx_eco_sessions := align:typical:0 $(call eco_sessions,6,6) func:slow:6
 frlrx_eco_typical := $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $$(PARTITION_DIR)/frl_lane_typical.lib
 .PHONY: frlrx-eco
 frlrx-eco: frlrx-finish
 	mkdir -p $(frlrx_eco)
 	cp flow/common/eco.tcl $(frlrx_eco)/eco_script.tcl
+	scripts=$$(cat $(frlrx_eco)/eco_script.tcl flow/frlrx/clock_align.tcl | sha256sum | cut -c1-64); \
 	input=$(call orfs_results,frlrx)/6_final.odb; number=0; \
 	for session in $(frlrx_eco_sessions); do \
 	  set -- $$(echo $$session | tr : ' '); number=$$((number + 1)); \
 	  output=$(frlrx_eco)/6_eco_$${number}_$$1_$$2.odb; \
-	  digest=$$(sha256sum < $$input | cut -c1-64); \
+	  digest=$$({ sha256sum < $$input; echo $$scripts $$session; } | sha256sum | cut -c1-64); \
 	  if test -f $$output && test "$$(cat $$output.input 2>/dev/null)" = "$$digest"; then input=$$output; continue; fi; \
 	  blocked=$(BUILD)/frlrx/objects/asap7/frlrx/eco/6_eco_$${number}_$$1_$$2_blocked.txt; \
 	  rm -f $$blocked; \
 	  for attempt in 1 2 3; do \
 	    $(frlrx_eco_orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(frlrx_eco)/eco_script.tcl \
 	      RUN_LOG_NAME_STEM=eco_$${number}_$$1_$$2_$$attempt CORNERS=$$2 TYPICAL_LIB_FILES='$(frlrx_eco_typical)' \
-	      ECO_RELEASE_PORTS='rx_data* rx_rst_n*' ECO_CLOCK_SLEW_PS=54 \
+	      ECO_RELEASE_PORTS='rx_data* rx_rst_n*' ECO_CLOCK_SLEW_PS=54 ECO_ALIGN_TCL=$(CURDIR)/flow/frlrx/clock_align.tcl \
 	      ECO_MIN_VIEWS=$(abspath $(frlrx_eco_partition))/frl_lane_$${2}_min.lib \
 	      ECO_MODE=$$1 ECO_HOLD_MARGIN=$$3 ECO_ATTEMPT=$$attempt ECO_INPUT=$$input ECO_OUTPUT=$$output && break; \
 	    test $$attempt = 1 -a -f $$blocked || test $$attempt = 2 -a $$1 = route || exit 1; \

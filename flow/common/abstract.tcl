@@ -59,4 +59,35 @@ if { [info exists ::env(ABSTRACT_MIN_VIEW)] && $::env(ABSTRACT_MIN_VIEW) == 1 } 
   exec python3 $::env(PROJECT_DIR)/scripts/min_view.py $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.lib $arrivals \
     $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_${corner}_min.lib
   utl::info FLW 989 "minimum-delay view: [llength $lines] clock-to-output arcs"
+
+  # clock ports as sign-off drives them
+  # Sign-off drives every port by a BUFx2. On the partition the core_clk port's net loads about
+  # 15 fF and the scan_clk port's only its pin buffer, so under that driver the core_clk edge
+  # enters 16 to 20 ps later at FF, and the hold between the partition's two trees is repaired
+  # with that lead of scan_clk. The session writes each clock port's delay under the driver,
+  # read at the port's first load against the port without a driver, for the top's alignment
+  # of its clock pins.
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if { [get_ports -quiet [get_full_name $source]] ne "" } {
+        lappend clock_ports [get_full_name $source]
+      }
+    }
+  }
+  set clock_ports [lsort -unique $clock_ports]
+  foreach port $clock_ports {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set first_load($port) [lindex [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] 0]
+    set ideal($port) [get_property $first_load($port) arrival_max_rise]
+  }
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports $clock_ports]
+  set lines {}
+  foreach port $clock_ports {
+    lappend lines [format "%s %.1f" $port [expr { [get_property $first_load($port) arrival_max_rise] - $ideal($port) }]]
+  }
+  set channel [open $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_${corner}.clock_ports w]
+  puts $channel [join $lines \n]
+  close $channel
+  utl::info FLW 999 "clock ports under the port driver: [join $lines {, }]"
 }

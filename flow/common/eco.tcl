@@ -236,7 +236,9 @@ if { $mode eq "route" } {
 # a database that it has not extracted. It reads the SPEF that the session before it wrote.
 read_spef [file rootname $input].spef
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_DIR)/constraints/$::env(DESIGN_NAME).$mode.sdc
+# An alignment session (ECO_ALIGN_TCL) edits the clock tree in shift before any repair.
+set aligning [expr { $mode eq "align" }]
+read_sdc $::env(PROJECT_DIR)/constraints/$::env(DESIGN_NAME).[expr { $aligning ? "shift" : $mode }].sdc
 
 proc endpoint_slack { delay } {
   set paths [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
@@ -406,6 +408,89 @@ proc repair_clock_slew { limit } {
   return [llength $split]
 }
 
+# hold between a partition's two trees
+# In shift both clock pins of a partition carry scan_clk, over two spines at the top that share
+# no path below the top's scan_clk pin, so flat timing derates each spine on its own: 5% of a
+# pin's arrival on either side, 23 ps at FF and 35 ps at SS on the top of run 027. A partition
+# alone sees both pins on one edge. Paths from one of its trees to the other therefore keep the
+# hold margin that ECO_CROSS_HOLD_MARGIN gives for the corner, which also covers the top's
+# alignment of the two pins.
+# The clock ports behind a register, found up through the tree's buffers, gates and muxes. The
+# timer's fanin stops at a register's clock pin.
+proc clock_ports { iterm } {
+  set ports {}
+  set pending [list [$iterm getNet]]
+  set seen [dict create]
+  while { [llength $pending] } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { $net == "NULL" || [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    foreach input [[$driver getInst] getITerms] {
+      if { ![$input isInputSignal] || [$input getNet] == "NULL" } {
+        continue
+      }
+      if { [regexp {^(BUF|HB|INV|AO22)} $master] || ([string match ICG* $master] && [[$input getMTerm] getName] eq "CLK") } {
+        lappend pending [$input getNet]
+      }
+    }
+  }
+  return $ports
+}
+
+proc register_tree { cell } {
+  set name [get_full_name $cell]
+  if { ![info exists ::register_trees($name)] } {
+    set tree ""
+    set clock_pin [[sta::sta_to_db_inst $cell] findITerm CLK]
+    if { $clock_pin != "NULL" } {
+      set ports [clock_ports $clock_pin]
+      if { "core_clk" in $ports } {
+        set tree core
+      } elseif { "scan_clk" in $ports || "rx_clk" in $ports } {
+        set tree rx
+      }
+    }
+    set ::register_trees($name) $tree
+  }
+  return $::register_trees($name)
+}
+
+proc cross_tree_short { margin } {
+  set short {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    if { [$start is_top_level_port] || [$end is_top_level_port] } {
+      continue
+    }
+    set from [register_tree [get_cells -of_objects $start]]
+    set to [register_tree [get_cells -of_objects $end]]
+    if { $from ne "" && $to ne "" && $from ne $to } {
+      lappend short [get_full_name $end]
+    }
+  }
+  return $short
+}
+
+set cross_margin ""
+set cross_short {}
+if { $mode eq "shift" && [info exists ::env(ECO_CROSS_HOLD_MARGIN)] } {
+  set cross_margin [dict get $::env(ECO_CROSS_HOLD_MARGIN) $corner]
+  set cross_short [cross_tree_short $cross_margin]
+  utl::info FLW 994 "$mode $corner: [llength $cross_short] endpoints between the two trees under $cross_margin ps of hold"
+}
+
 lassign [report_misses before] setup_failing hold_failing electrical
 set bare_ports [bare_scan_ports $block]
 set clock_slew_nets 0
@@ -413,7 +498,10 @@ if { $corner eq "typical" && $clock_slew_limit > 0 } {
   set clock_slew_nets [dict size [slow_clock_nets $clock_slew_limit]]
   utl::info FLW 986 "$mode $corner: $clock_slew_nets clock nets with sinks over $clock_slew_limit ps"
 }
-if { $setup_failing + $hold_failing + $electrical + [llength $bare_ports] + $clock_slew_nets == 0 } {
+if { $aligning } {
+  lassign {0 0 0 0} setup_failing hold_failing electrical clock_slew_nets
+  set bare_ports {}
+} elseif { $setup_failing + $hold_failing + $electrical + [llength $bare_ports] + $clock_slew_nets + [llength $cross_short] == 0 } {
   # the copy takes the time of its writing, so that a stopped ECO does not run this session again
   utl::info FLW 953 "no miss in $mode at $corner, the database is passed on unchanged"
   file copy -force $input $output
@@ -451,6 +539,10 @@ foreach inst [$block getInsts] {
 }
 foreach net [$block getNets] {
   set pins_before([$net getName]) [net_pins $net]
+}
+
+if { $aligning } {
+  source $::env(ECO_ALIGN_TCL)
 }
 
 # port buffers
@@ -530,7 +622,7 @@ if { $hold_failing } {
 # and stays short.
 set hold_cell [get_lib_cells */BUFx2_ASAP7_75t_R]
 set unmended {}
-for { set pass 0 } { $pass < 3 } { incr pass } {
+for { set pass 0 } { !$aligning && $pass < 3 } { incr pass } {
   set short {}
   foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
     set pin [get_property $path endpoint]
@@ -551,6 +643,27 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
     }
     utl::info FLW 961 "$pin mended by $name"
   }
+}
+
+# Each endpoint between the trees that is still short gets one more buffer a pass.
+if { $cross_margin ne "" } {
+  set cross_buffers 0
+  for { set pass 0 } { $pass < 8 } { incr pass } {
+    set short [cross_tree_short $cross_margin]
+    if { ![llength $short] } {
+      break
+    }
+    foreach pin $short {
+      set name [unique_name $block cross_hold_]
+      if { [catch { insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}_net } message] } {
+        utl::warn FLW 969 "$pin left short: $message"
+        continue
+      }
+      incr cross_buffers
+    }
+  }
+  set left [llength [cross_tree_short $cross_margin]]
+  utl::info FLW 995 "$mode $corner: $cross_buffers buffers between the two trees, $left endpoints still under $cross_margin ps"
 }
 
 if { $clock_slew_nets } {
@@ -816,6 +929,9 @@ set routed [clock seconds]
 write_extracted_spef [file rootname $output].spef
 read_spef [file rootname $output].spef
 report_misses after
+if { $aligning } {
+  report_pin_gaps "after alignment"
+}
 if { $corner eq "typical" && $clock_slew_limit > 0 } {
   set slow [slow_clock_nets $clock_slew_limit]
   utl::info FLW 988 "after $mode $corner: [dict size $slow] clock nets with sinks over $clock_slew_limit ps[expr { [dict size $slow] ? [format {, worst %.1f ps} [tcl::mathfunc::max {*}[dict values $slow]]] : {} }]"
