@@ -273,9 +273,11 @@ $(eval $(call report_rules,frlrx,1200))
 frlrx_eco := $(BUILD)/frlrx/results/asap7/frlrx/eco
 # A func session at SS follows the last route and mends what is still over a limit there, which
 # on run 026 was the divider's scan enable pin, 4.7 ps over the slew limit.
-# An alignment session comes first. It brings each partition's scan_clk pin to its core_clk pin
-# in shift on the routed top (flow/frlrx/clock_align.tcl), at TT, between the corners.
-frlrx_eco_sessions := align:typical:0 $(call eco_sessions,6,6) func:slow:6
+# Two alignment sessions come first. Each brings every partition's scan_clk pin to its lead over
+# the partition's core_clk pin in shift on the routed top (flow/frlrx/clock_align.tcl), at TT,
+# between the corners. The second mends what the first's estimate missed, which is read before
+# the new wires are routed (12 ps on the trial top of run 027).
+frlrx_eco_sessions := align:typical:0 align:typical:0 $(call eco_sessions,6,6) func:slow:6
 frlrx_eco_typical := $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $$(PARTITION_DIR)/frl_lane_typical.lib
 .PHONY: frlrx-eco
 frlrx-eco: frlrx-finish

@@ -45,7 +45,7 @@ if { [info exists ::env(ABSTRACT_MIN_VIEW)] && $::env(ABSTRACT_MIN_VIEW) == 1 } 
   set lines {}
   foreach port [all_outputs] {
     foreach clock [all_clocks] {
-      tee -variable text -quiet [list report_checks -path_delay min -from $clock -to $port -format full]
+      tee -variable text -quiet [list report_checks -path_delay min -from $clock -to $port -unconstrained -format full]
       if { [regexp {\n\s+\S+\s+(\S+)\s+[\^v]\s+\S+\s+\(out\)} $text -> arrival] } {
         set source [get_full_name [lindex [get_property $clock sources] 0]]
         lappend lines [format "%s %s %s %s" [get_full_name $port] $source $arrival $load]
@@ -65,8 +65,8 @@ if { [info exists ::env(ABSTRACT_MIN_VIEW)] && $::env(ABSTRACT_MIN_VIEW) == 1 } 
   # 15 fF and the scan_clk port's only its pin buffer, so under that driver the core_clk edge
   # enters 16 to 20 ps later at FF, and the hold between the partition's two trees is repaired
   # with that lead of scan_clk. The session writes each clock port's delay under the driver,
-  # read at the port's first load against the port without a driver, for the top's alignment
-  # of its clock pins.
+  # read at the port's first load against the port without a driver, and that load, for the
+  # top's alignment of its clock pins.
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -84,7 +84,8 @@ if { [info exists ::env(ABSTRACT_MIN_VIEW)] && $::env(ABSTRACT_MIN_VIEW) == 1 } 
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports $clock_ports]
   set lines {}
   foreach port $clock_ports {
-    lappend lines [format "%s %.1f" $port [expr { [get_property $first_load($port) arrival_max_rise] - $ideal($port) }]]
+    lappend lines [format "%s %.1f %s" $port [expr { [get_property $first_load($port) arrival_max_rise] - $ideal($port) }] \
+      [get_full_name $first_load($port)]]
   }
   set channel [open $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_${corner}.clock_ports w]
   puts $channel [join $lines \n]

@@ -931,6 +931,7 @@ read_spef [file rootname $output].spef
 report_misses after
 if { $aligning } {
   report_pin_gaps "after alignment"
+  report_flat_gaps "after alignment" [flat_gaps [file rootname $output].spef]
 }
 if { $corner eq "typical" && $clock_slew_limit > 0 } {
   set slow [slow_clock_nets $clock_slew_limit]

@@ -3,9 +3,15 @@
 # core_clk pin at FF in shift, because the router took the scan spine's trunk on M5 and the core
 # spine's on M7. On the routed top, with extracted parasitics, the scan spine's delay chain
 # loses buffers while a scan_clk pin is late, and each scan_clk pin that is then early gets
-# buffers of its own in front of it, until every scan_clk pin leads its core_clk pin as in the
+# buffers of its own in front of it, until every scan_clk port leads its core_clk port as in the
 # partition's sign-off. There a BUFx2 drives each port, and the partition's views give each clock
-# port's delay under it for the corner (flow/common/abstract.tcl).
+# port's delay under it at its first load for the corner (flow/common/abstract.tcl).
+#
+# The arrivals at those first loads are read on both netlists and their parasitics, as flat
+# timing reads them (flow/frlrx/clock_pins.tcl). The partition's view puts the core_clk net's
+# 15 fF on the pin, and read the core_clk pins 11 to 13 ps later at TT than flat timing does on
+# the trial top, which left the scan_clk ports that much short of their lead. The effect of each
+# edit is still estimated on the views, where the edited nets have no wires until they are routed.
 
 source $::env(FLOW_COMMON)/clock.tcl
 
@@ -36,20 +42,78 @@ if { ![file exists $port_file] } {
   utl::error FLW 996 "$port_file not found"
 }
 set channel [open $port_file]
-set port_delays [dict create {*}[read $channel]]
+foreach line [split [string trim [read $channel]] \n] {
+  lassign $line port delay load
+  dict set port_delays $port $delay
+}
 close $channel
+
+# core_clk less scan_clk arrival at the first loads, by partition, read by flat timing on the
+# database as it stands and the given parasitics
+proc flat_gaps { spef } {
+  set netlist $::env(OBJECTS_DIR)/[file rootname [file tail $::output]]_pins.v
+  write_verilog $netlist -remove_cells [find_physical_only_masters]
+  set ::env(PINS_CORNER) $::corner
+  set ::env(PINS_TOP_NETLIST) $netlist
+  set ::env(PINS_TOP_SPEF) $spef
+  set ::env(PINS_LANE_NETLIST) $::env(PARTITION_DIR)/frl_lane.v
+  set ::env(PINS_LANE_SPEF) $::env(PARTITION_DIR)/frl_lane.spef
+  set ::env(PINS_SDC) $::env(PROJECT_DIR)/constraints/frlrx.shift.sdc
+  set ::env(PINS_PORTS) $::port_file
+  if { [catch { exec sta -no_splash -exit $::env(BLOCK_DIR)/clock_pins.tcl 2>@1 } text] } {
+    utl::error FLW 996 "flat arrivals at the clock ports failed: [lindex [split $text \n] end]"
+  }
+  set arrivals [dict create]
+  foreach { line lane port arrival } [regexp -all -inline -line {^PINS (\S+) (\S+) (\S+)$} $text] {
+    dict set arrivals $lane $port $arrival
+  }
+  set gaps [dict create]
+  foreach lane [lmap pin [get_pins u_lane*/core_clk] { get_full_name [get_cells -of_objects $pin] }] {
+    if { ![dict exists $arrivals $lane core_clk] || ![dict exists $arrivals $lane scan_clk] } {
+      utl::error FLW 996 "flat arrivals at the clock ports of $lane not read"
+    }
+    dict set gaps $lane [expr { [dict get $arrivals $lane core_clk] - [dict get $arrivals $lane scan_clk] }]
+  }
+  return $gaps
+}
+
+proc report_flat_gaps { label gaps } {
+  dict for {lane gap} $gaps {
+    utl::info FLW 996 [format "%s: %s core_clk less scan_clk %.1f ps at the first loads, lead %.1f ps" $label $lane $gap $::lead]
+  }
+}
 set lead [expr { [dict get $port_delays core_clk] - [dict get $port_delays scan_clk] }]
 utl::info FLW 996 [format "the partitions' sign-off leads each scan_clk port by %.1f ps at %s" $lead $corner]
 
 report_pin_gaps "before alignment"
-set gaps [pin_gaps]
+set block [ord::get_db_block]
+
+# buffers in front of each scan_clk pin from an earlier alignment, pin side first
+proc earlier_buffers { block lane } {
+  set buffers {}
+  set driver [[[$block findITerm $lane/scan_clk] getNet] getFirstOutput]
+  while { $driver != "NULL" && [string match ${lane}_scan_clk_align* [[$driver getInst] getName]] } {
+    lappend buffers [$driver getInst]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return $buffers
+}
+
+# Each gap counts as if the pin's earlier buffers were off, since they come off below.
+set gaps [flat_gaps [file rootname $input].spef]
+report_flat_gaps "before alignment" $gaps
+dict for {lane gap} $gaps {
+  set earlier [earlier_buffers $block $lane]
+  if { [llength $earlier] } {
+    dict set gaps $lane [expr { $gap + [pin_arrival $lane/scan_clk] - [pin_arrival [[lindex $earlier end] getName]/A] }]
+  }
+}
 set latest [tcl::mathfunc::min {*}[dict values $gaps]]
 
 # chain trim
 # Taking off the last m buffers of the chain moves every scan_clk pin earlier by the arrival at
 # the spine's root less the arrival at the input of the first buffer taken off. The fewest that
 # bring the latest pin to its lead, within the tolerance, are taken off.
-set block [ord::get_db_block]
 set chain {}
 for { set index 0 } { [$block findInst scan_clk_spine_delay$index] != "NULL" } { incr index } {
   lappend chain [$block findInst scan_clk_spine_delay$index]
@@ -101,6 +165,19 @@ dict for {lane gap} $gaps {
   set box [$pin getBBox]
   set x [expr { [$box xMax] + [$block micronsToDbu 1.0] }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+
+  set earlier [earlier_buffers $block $lane]
+  if { [llength $earlier] } {
+    set upstream [[[lindex $earlier end] findITerm A] getNet]
+    foreach inst $earlier {
+      set output_net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+    }
+    $pin connect $upstream
+    utl::info FLW 998 "$lane/scan_clk: [llength $earlier] buffers of an earlier alignment taken off"
+  }
+
   set input_net [$pin getNet]
   set before [pin_arrival $lane/scan_clk]
   foreach cell $pin_cells {
