@@ -101,7 +101,9 @@ frl_lane_eco := $(BUILD)/frl_lane/results/asap7/frl_lane/eco
 # both passes over every mode and corner, with each pass's hold margin, then the last route
 eco_sessions = $(foreach margin,$(1) $(2),$(foreach mode,shift func,$(foreach corner,fast typical slow,$(mode):$(corner):$(margin)))) \
   route:slow:0
-frl_lane_eco_sessions := $(call eco_sessions,12,6)
+# A func session at SS follows the last route, as at the top: on run 028 fifteen scan enable
+# pins 100 um from their buffer stayed over the slew limit through both passes.
+frl_lane_eco_sessions := $(call eco_sessions,12,6) func:slow:6
 # Hold between the partition's rx and core trees in shift, by corner: a tenth of the top's pin
 # arrival for the two spines' derates (225, 270 and 345 ps at FF, TT and SS on run 027's top),
 # 5 ps for the alignment of the two pins and 5 ps for flat timing's reading inside a partition.
@@ -273,11 +275,12 @@ $(eval $(call report_rules,frlrx,1200))
 frlrx_eco := $(BUILD)/frlrx/results/asap7/frlrx/eco
 # A func session at SS follows the last route and mends what is still over a limit there, which
 # on run 026 was the divider's scan enable pin, 4.7 ps over the slew limit.
-# Two alignment sessions come first. Each brings every partition's scan_clk pin to its lead over
-# the partition's core_clk pin in shift on the routed top (flow/frlrx/clock_align.tcl), at TT,
-# between the corners. The second mends what the first's estimate missed, which is read before
-# the new wires are routed (12 ps on the trial top of run 027).
-frlrx_eco_sessions := align:typical:0 align:typical:0 $(call eco_sessions,6,6) func:slow:6
+# Three alignment sessions come first. Each brings every partition's scan_clk port to its lead
+# over the partition's core_clk port in shift on the routed top (flow/frlrx/clock_align.tcl), at
+# TT, between the corners. Each later one mends what the one before it missed, since the edits
+# are estimated before their wires are routed: on the trial top of run 027 the first left the
+# ports 10 to 17 ps short of their lead and the second -5.0 to +8.5 ps from it.
+frlrx_eco_sessions := align:typical:0 align:typical:0 align:typical:0 $(call eco_sessions,6,6) func:slow:6
 frlrx_eco_typical := $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $$(PARTITION_DIR)/frl_lane_typical.lib
 .PHONY: frlrx-eco
 frlrx-eco: frlrx-finish

@@ -571,29 +571,49 @@ foreach bterm $bare_ports {
 # far loads
 # Resizing does not mend a load far from its driver, which keeps the long wire's slow edge: the
 # divider's scan enable, 120 um from its buffer, read 324.7 ps at SS against 320 ps after the
-# ECO of run 026. Each such load over the slew limit gets a buffer halfway along its wire.
+# ECO of run 026, and 15 scan enable pins of the partition's count crossing, 100 um from theirs,
+# read 360 ps after the first pass of run 028. The far loads over the slew limit on one net get
+# one buffer, halfway between the driver and their centre. The report names pins as the timer
+# does, so they are found through it.
 if { $electrical && [sta::max_slew_violation_count] } {
   set report ""
   tee -variable report {report_check_types -max_slew -violators -no_line_splits}
   set dbu [$block getDbUnitsPerMicron]
+  set far_loads [dict create]
+  set read_lines 0
   foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $report] {
-    set iterm [$block findITerm $name]
-    if { $iterm == "NULL" || ![$iterm isInputSignal] || [$iterm getNet] == "NULL"
+    incr read_lines
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      utl::warn FLW 993 "$name, over the slew limit, is not a pin of an instance"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL"
          || [[$iterm getNet] getSigType] eq "CLOCK" || [[$iterm getNet] getFirstOutput] == "NULL" } {
       continue
     }
     lassign [[[[$iterm getNet] getFirstOutput] getInst] getLocation] x0 y0
     lassign [[$iterm getInst] getLocation] x1 y1
-    set distance [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) }]
-    if { $distance < 40.0 } {
-      continue
+    if { (abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) >= 40.0 } {
+      dict lappend far_loads [[$iterm getNet] getName] [list $name $x1 $y1]
     }
-    # insert_buffer makes the names unique itself, so the buffer is found from the load
-    insert_buffer -buffer_cell [get_lib_cells */BUFx4_ASAP7_75t_R] -load_pins [get_pins $name] \
+  }
+  if { $read_lines < [sta::max_slew_violation_count] } {
+    utl::warn FLW 993 "$read_lines of [sta::max_slew_violation_count] pins over the slew limit read from the report"
+  }
+  dict for {net_name loads} $far_loads {
+    set driver [[[$block findNet $net_name] getFirstOutput] getInst]
+    lassign [$driver getLocation] x0 y0
+    set x1 [expr { [::tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / double([llength $loads]) }]
+    set y1 [expr { [::tcl::mathop::+ {*}[lmap load $loads { lindex $load 2 }]] / double([llength $loads]) }]
+    # insert_buffer makes the names unique itself, so the buffer is found from a load
+    insert_buffer -buffer_cell [get_lib_cells */BUFx4_ASAP7_75t_R] -load_pins [get_pins [lmap load $loads { lindex $load 0 }]] \
       -location [list [expr { ($x0 + $x1) / 2.0 / $dbu }] [expr { ($y0 + $y1) / 2.0 / $dbu }]] \
       -buffer_name slew_repeater -net_name slew_repeater_net
-    set buffer_name [[[[$iterm getNet] getFirstOutput] getInst] getName]
-    utl::info FLW 993 [format "%s: %.0f um from its driver, buffered halfway by %s" $name $distance $buffer_name]
+    set buffer_name [get_full_name [get_cells -of_objects [lindex [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $loads 0 0]]] -filter "direction == output"] 0]]]
+    utl::info FLW 993 [format "%s: %d loads %.0f um from its driver on average, buffered halfway by %s" $net_name [llength $loads] \
+      [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) }] $buffer_name]
   }
   set electrical [electrical_misses]
 }
