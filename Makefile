@@ -101,9 +101,7 @@ frl_lane_eco := $(BUILD)/frl_lane/results/asap7/frl_lane/eco
 # both passes over every mode and corner, with each pass's hold margin, then the last route
 eco_sessions = $(foreach margin,$(1) $(2),$(foreach mode,shift func,$(foreach corner,fast typical slow,$(mode):$(corner):$(margin)))) \
   route:slow:0
-# A func session at SS follows the last route, as at the top: on run 028 fifteen scan enable
-# pins 100 um from their buffer stayed over the slew limit through both passes.
-frl_lane_eco_sessions := $(call eco_sessions,12,6) func:slow:6
+frl_lane_eco_sessions := $(call eco_sessions,12,6)
 # Hold between the partition's rx and core trees in shift, by corner: a tenth of the top's pin
 # arrival for the two spines' derates (225, 270 and 345 ps at FF, TT and SS on run 027's top),
 # 5 ps for the alignment of the two pins and 5 ps for flat timing's reading inside a partition.
@@ -286,7 +284,7 @@ frlrx_eco_typical := $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $$(PARTITION_DIR)
 frlrx-eco: frlrx-finish
 	mkdir -p $(frlrx_eco)
 	cp flow/common/eco.tcl $(frlrx_eco)/eco_script.tcl
-	scripts=$$(cat $(frlrx_eco)/eco_script.tcl flow/frlrx/clock_align.tcl | sha256sum | cut -c1-64); \
+	scripts=$$(cat $(frlrx_eco)/eco_script.tcl flow/frlrx/clock_align.tcl flow/frlrx/clock_pins.tcl | sha256sum | cut -c1-64); \
 	input=$(call orfs_results,frlrx)/6_final.odb; number=0; \
 	for session in $(frlrx_eco_sessions); do \
 	  set -- $$(echo $$session | tr : ' '); number=$$((number + 1)); \
