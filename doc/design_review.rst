@@ -6,7 +6,7 @@ The architecture was reviewed twice before design work, and once more after
 the first full pass to GDS. Each finding was shown with a failing case, and
 the specification carries every fix. The first review gave DR1 to DR11, the
 second R2-1 to R2-5, and the review of the changes after the first full pass
-DR12 to DR15. Rows I-1 to I-12 are faults found later by synthesis, the
+DR12 to DR15. Rows I-1 to I-16 are faults found later by synthesis, the
 floorplan, the flow, the testbench and sign-off, kept in the same form.
 
 A status of "passes" for a testbench run means that the run passes on RTL at
@@ -361,8 +361,11 @@ Findings
        40 ps apart. Run 027 (trial) buffers the pin and balances the rx tree
        to the core tree in ``shift`` inside the partition (partition timing
        passes, hold +6.0 ps at FF); its top's spines routed 67 ps apart the
-       other way (-60.2 ps at FF). Next: align the spines in the top's ECO by
-       extracted parasitics
+       other way (-60.2 ps at FF). Run 028 aligns the ports in three
+       sessions of the top's ECO by flat arrivals at their first loads, to
+       the lead that the partition's sign-off gives ``scan_clk`` (I-14,
+       I-15): after the alignment and before the top's hold repair, hold
+       inside the partitions is +7.5 / +13.6 / +23.6 ps at FF / TT / SS
    * - I-11
      - The partition's Liberty views give each output one clock-to-output
        arc, which follows the longest path. At FF on the routed partition
@@ -381,7 +384,10 @@ Findings
        boundary). The top's ECO reads minimum-delay copies of the views
        (``*_min.lib``) for hold since run 026, where flat timing reads +3.5
        ps at TT and -9.1 ps at FF, the miss on a ``scan_out`` path into a
-       lockup latch, whose ``scan_clk`` arcs the copies leave as they are
+       lockup latch, whose ``scan_clk`` arcs the copies left as they were.
+       Since run 028 the copies shift every clock's arc, unconstrained ones
+       too (``scan_out[0]``'s ``scan_clk`` arc by 6 to 8 ps at FF); flat
+       timing on run 028's final databases is not yet run
    * - I-12
      - OpenROAD reads a script as it runs it. An edit of the ECO script
        while a session ran made the session go on into the new text, and it
@@ -405,7 +411,47 @@ Findings
      - fails on run 026: 115.5 ps through the hierarchy and 94.8 ps at the
        top's own registers at SS; the leaf balance on run 027 (trial,
        before an ECO) gives 69.4 / 64.7 / 62.8 ps at the top's own registers
-       and 110.3 / 91.7 / 82.3 ps through the hierarchy at SS / TT / FF
+       and 110.3 / 91.7 / 82.3 ps through the hierarchy at SS / TT / FF;
+       run 028 before its ECO: 74.8 / 69.7 / 67.4 ps and 95.9 / 95.0 /
+       95.6 ps
+   * - I-14
+     - Below the top's ``scan_clk`` pin the ``scan_clk`` and ``core_clk``
+       spines share no path, so flat timing derates each on its own (5%
+       either way of about 225 ps at FF) on every hop between a partition's
+       rx and core trees in ``shift``. The partition alone sees both ports on
+       one edge, and its hold repair left +6.0 ps on such a hop at FF.
+     - high
+     - The partition's ECO keeps 33 / 37 / 45 ps of hold at FF / TT / SS on
+       paths from one of its trees to the other in ``shift``.
+     - hold between the trees on the partition alone, and flat timing in
+       ``shift``
+     - run 028: +33.4 ps at FF on the partition alone (+6.0 ps on run 027);
+       flat timing after the top's alignment +11.8 ps core to rx tree and
+       +12.4 ps rx to core tree at FF
+   * - I-15
+     - The partition's sign-off drives both clock ports by a BUFx2, and the
+       ``core_clk`` port's 14.8 fF net puts its edge 15.3 / 22.5 / 35.3 ps
+       (FF / TT / SS) after the ``scan_clk`` port's at their first loads,
+       which the partition's hold repair counts on. Its view lumps that net
+       at the pin, and read the ``core_clk`` pins 11 to 13 ps late at TT
+       against flat timing on the trial top of run 027.
+     - high
+     - The partition's views write each clock port's delay under the
+       driver, and the top's alignment brings each ``scan_clk`` port to that
+       lead by flat arrivals at the ports' first loads.
+     - the alignment sessions' flat reading of the ports
+     - run 028: 15.5 to 26.8 ps against a lead of 22.5 ps at TT after three
+       sessions, from 7.8 to 24.7 ps as routed
+   * - I-16
+     - The ECO's far-load repair looked pins up by their database name,
+       which fails on names with brackets, and passed over them without a
+       word: fifteen scan enable pins 100 um from their buffer stayed at
+       360 ps against 320 ps at SS through both passes.
+     - medium
+     - Pins are found through the timer, the far loads of one net share one
+       buffer, and a report line that names no pin is warned about.
+     - the partition's second func session at SS
+     - run 028: one BUFx4 for the fifteen pins, none over the limit after
 
 Tests and runs
 ==============

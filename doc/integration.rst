@@ -674,9 +674,20 @@ Known limits and estimates
        ``core_clk`` skew of 115.5 ps through the hierarchy and 94.8 ps at
        the top's own registers at SS. Sign-off, which times the partitions
        by their views, reads hold of at least +1.2 ps at every corner in
-       both modes. The partition is signed off with a BUFx2 driving its
-       ``scan_clk`` port, and integration must deliver its ``scan_clk``
-       and ``core_clk`` pins together in ``shift``.
+       both modes. On run 028, after the top's clock ports are aligned and
+       before its hold repair, hold inside the partitions is +7.5, +13.6
+       and +23.6 ps at FF, TT and SS; flat timing on its final databases
+       is not yet run.
+   * - partition clock ports in ``shift``
+     - The partition is signed off with a BUFx2 driving each clock port,
+       under which its ``scan_clk`` edge reaches its first load ahead of
+       the ``core_clk`` edge by the lead that its views give in
+       ``frl_lane_CORNER.clock_ports`` (15.3, 22.5 and 35.3 ps at FF, TT
+       and SS on run 028). Whoever drives the partition must deliver
+       ``scan_clk`` with that lead, as the top's alignment does to within
+       about 6 ps at TT, and the partition keeps 33, 37 and 45 ps of hold
+       between its rx and core trees for the derates of two clock paths
+       that share nothing below the chip's ``scan_clk``.
    * - hand-off constraints' timing
      - The read-back of the top's flat constraints loads all three corners
        in one session, where a divided clock's latency mixes the corners,

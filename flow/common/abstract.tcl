@@ -81,7 +81,9 @@ if { [info exists ::env(ABSTRACT_MIN_VIEW)] && $::env(ABSTRACT_MIN_VIEW) == 1 } 
     set first_load($port) [lindex [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] 0]
     set ideal($port) [get_property $first_load($port) arrival_max_rise]
   }
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports $clock_ports]
+  # the hand-off session keeps the command under another name (flow/common/handoff_views.tcl)
+  set driving_cell [expr { [llength [info commands handoff_set_driving_cell]] ? "handoff_set_driving_cell" : "set_driving_cell" }]
+  $driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports $clock_ports]
   set lines {}
   foreach port $clock_ports {
     lappend lines [format "%s %.1f %s" $port [expr { [get_property $first_load($port) arrival_max_rise] - $ideal($port) }] \
