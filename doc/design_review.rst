@@ -425,12 +425,12 @@ Findings
        paths from one of its trees to the other in ``shift``.
      - hold between the trees on the partition alone, and flat timing in
        ``shift``
-     - run 028: +33.4 ps at FF on the partition alone (+6.0 ps on run 027);
+     - run 028: +35.2 ps at FF on the partition alone (+6.0 ps on run 027);
        flat timing after the top's alignment +11.8 ps core to rx tree and
        +12.4 ps rx to core tree at FF
    * - I-15
      - The partition's sign-off drives both clock ports by a BUFx2, and the
-       ``core_clk`` port's 14.8 fF net puts its edge 15.3 / 22.5 / 35.3 ps
+       ``core_clk`` port's 14.8 fF net puts its edge 14.7 / 21.5 / 33.5 ps
        (FF / TT / SS) after the ``scan_clk`` port's at their first loads,
        which the partition's hold repair counts on. Its view lumps that net
        at the pin, and read the ``core_clk`` pins 11 to 13 ps late at TT

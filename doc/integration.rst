@@ -682,7 +682,7 @@ Known limits and estimates
      - The partition is signed off with a BUFx2 driving each clock port,
        under which its ``scan_clk`` edge reaches its first load ahead of
        the ``core_clk`` edge by the lead that its views give in
-       ``frl_lane_CORNER.clock_ports`` (15.3, 22.5 and 35.3 ps at FF, TT
+       ``frl_lane_CORNER.clock_ports`` (14.7, 21.5 and 33.5 ps at FF, TT
        and SS on run 028). Whoever drives the partition must deliver
        ``scan_clk`` with that lead, as the top's alignment does to within
        about 6 ps at TT, and the partition keeps 33, 37 and 45 ps of hold

@@ -1034,19 +1034,34 @@ level at a time, until the SRAM's clock arrives no more than 10 ps after the
 earliest register that drives its inputs, because the SRAM's inputs have a
 50 ps hold window and its write-data registers sit on an early gated branch.
 
-``scan_clk`` enters at the south edge beside ``core_clk`` and reaches the
-root muxes and the partitions' ``scan_clk`` pins over one net, which the
-flow's clock net repair buffers. In ``shift`` the trees must arrive
-together, because every functional path between two of them is timed on
-``scan_clk``, and because each partition was signed off with its
-``scan_clk`` and ``core_clk`` pins on one clock edge. The scan input of the
-``cfg_clk`` and ``pix_clk`` root muxes, and each partition's ``scan_clk``
-pin, therefore get a delay chain that is sized in the flow, with
-``test_mode`` at 1, until their registers or the pin arrive with the top's
-``core_clk`` registers or the partition's ``core_clk`` pin. These chains
-carry no functional clock. A chain can only add delay, so a sink that the
-net reaches later than its target keeps its own arrival, which is the case
-of port 0's pixel mux and of the partitions of lanes 0 to 2.
+``scan_clk`` enters at the south edge beside ``core_clk``. In ``shift`` the
+trees must arrive together, because every functional path between two of
+them is timed on ``scan_clk``. The scan inputs of the ``cfg_clk`` and
+``pix_clk`` root muxes get delay chains, sized in the flow with
+``test_mode`` at 1, until their registers arrive with the top's ``core_clk``
+registers. These chains carry no functional clock.
+
+The partitions' ``scan_clk`` pins are fed by a twin of the ``core_clk``
+spine, whose buffers stand 4 um east of their twins and whose root takes
+``scan_clk`` at the core mux's scan input. Each partition is signed off with
+a BUFx2 driving both clock ports. Its ``core_clk`` port loads about 15 fF,
+so under that driver its ``scan_clk`` edge leads the ``core_clk`` edge at
+the ports' first loads by 14.7, 21.5 and 33.5 ps at FF, TT and SS (run
+028), and the partition's hold between its rx and core trees is repaired
+with that lead. The partition's views give the lead for each corner. The
+top's ECO opens with three alignment sessions at TT on the routed top: each
+reads both ports' arrivals at their first loads on the top's and the
+partition's netlists and parasitics, takes buffers off the scan spine's
+delay chain while a ``scan_clk`` port is late, and puts a set of buffers in
+front of each early ``scan_clk`` pin, until every port is within about
+6 ps of its lead, which is as fine as the smallest buffer allows.
+
+Below the ``scan_clk`` pin the two spines share no path, so timing across
+the hierarchy derates each on its own, about 10% of a pin's arrival between
+the two. The partition therefore keeps 33, 37 and 45 ps of hold at FF, TT
+and SS on paths from one of its trees to the other in ``shift``, which
+covers that derate, the alignment's resolution and flat timing's 5 ps
+difference inside a partition.
 
 cfg_clk_out and cfg_phase
 -------------------------
@@ -1603,18 +1618,18 @@ from its ``workload`` run at commit 718a2a7.
    * - hold-buffer area, partition
      - hold buffers over standard-cell area
      - at most 8%
-     - 3.82% (111.8 um2), routed after the ECO
-     - run 025
+     - 3.81% (111.9 um2), routed after the ECO
+     - run 028
    * - hold-buffer area, top
      - hold buffers over standard-cell area
      - at most 10%
      - 8.85% (446.3 um2) after the ECO, with the port buffers
      - run 026
    * - utilization, partition
-     - by sign-off, routed after the ECO
+     - by the floorplan check, routed after the ECO
      - at most 54%
-     - 53.5%
-     - run 025
+     - 53.6%
+     - run 028
    * - utilization, top
      - by the floorplan check, routed after the ECO
      - at most 52%

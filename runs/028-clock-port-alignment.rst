@@ -19,8 +19,8 @@ Flat timing in ``shift`` failed hold inside the partitions on the trial top of r
   ``scan_clk`` port's first load saw its edge 35 to 49 ps after the ``core_clk`` port's.
 - Sign-off drives each partition port by a BUFx2. The ``core_clk`` port's net loads 14.8 fF and
   the ``scan_clk`` port's only its first delay buffer, so under that driver the ``core_clk`` edge
-  reaches its first load 15.3 / 22.5 / 35.3 ps (FF / TT / SS) after the ``scan_clk`` edge, and the
-  partition's own hold repair between its trees counted on that lead.
+  reaches its first load 14.7 / 21.5 / 33.5 ps (FF / TT / SS) after the ``scan_clk`` edge on the
+  final partition, and the partition's own hold repair between its trees counted on that lead.
 - Below the top's ``scan_clk`` pin the two spines share no path, so flat timing derates each on
   its own, 5% of about 225 ps at FF either way. The partition alone never sees those 20 to 25 ps.
 
@@ -81,13 +81,16 @@ ECO's sessions read them), worst path:
      - run 028
    * - FF, rx tree to core tree
      - +6.0 ps
-     - +33.4 ps
+     - +35.2 ps
    * - FF, core tree to rx tree
      - +28.1 ps
-     - over +36.5 ps
-   * - TT / SS
+     - +42.4 ps
+   * - TT
      - not read
-     - over +55 ps / over +60 ps
+     - +57.9 ps
+   * - SS
+     - not read
+     - over +60 ps
 
 Top
 ---
@@ -103,7 +106,8 @@ at SS / TT / FF against 100 ps, and 74.8 / 69.7 / 67.4 ps at the top's own regis
 80 ps; ``cfg_clk`` insertion 390.7 ps at SS.
 
 The alignment sessions, ``core_clk`` less ``scan_clk`` arrival at the ports' first loads at TT
-by flat timing, against a lead of 22.5 ps:
+by flat timing, against a lead of 22.5 ps. The sessions read the views of the partition's first
+ECO version, on which the lead was 22.5 ps; on the final partition it is 21.5 ps:
 
 .. list-table::
    :header-rows: 1

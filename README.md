@@ -26,8 +26,17 @@ item is in [signoff/pending](signoff/pending) with its figure, cause and attempt
 to end in one session: its stages ran by their own targets, over two sessions for runs 025 and 026.
 
 Release 1.0 is commit 7c425b5 (tag `release-1.0`), cut from the final databases of runs 025 and 026, from which
-`make handoff` writes its views. Later commits change the flow for the next runs (run 027, a trial) and have not
-been built end to end.
+`make handoff` writes its views.
+
+Run 028 rebuilds both levels for the `shift` misses of flat timing. The partition keeps 33 / 37 / 45 ps of hold
+(FF / TT / SS) between its rx and core trees, for the derates of two clock spines at the top that share no path
+below the `scan_clk` pin, and is SIGNOFF PASS again (whole sign-off run with the repository at commit d33ea44: setup +187.8 ps,
+hold +7.5 ps, hold buffers 3.81%). The top's ECO now opens with three sessions that bring each partition's
+`scan_clk` port to the lead over its `core_clk` port that the partition's sign-off gives it, read by flat timing at
+the ports' first loads. After those sessions, and before the top's hold repair, flat timing reads hold inside the
+partitions of +7.5 / +13.6 / +23.6 ps at FF / TT / SS, against -60.2 / -73.8 / -89.5 ps on the trial of run 027.
+The top's ECO, its last route, flat timing on its final database and its whole sign-off run are not yet done, so
+the release figures above stand for the top ([runs/028-clock-port-alignment.rst](runs/028-clock-port-alignment.rst)).
 
 RTL freeze is declared on the RTL of commit 5fa8db8, which `rtl/` has kept since. The whole sign-off runs of both
 levels called for no change to the RTL: every miss since has been one of layout, clock structure, hold repair or
@@ -49,34 +58,34 @@ both levels' netlists and extracted parasitics.
 | Correction latency | at most 16 core cycles | 12 cycles, measured by the testbench at the pins of a copy of each lane, on the RTL (sign-off's bench check) and on the partition's synthesized and final netlists (sign-off's gatesim, `synth/test=latency` and `final/test=latency`) | testbench `latency`, run 025 (sign-off on commit b2b4e2f) |
 | Mutants caught, partition | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 with the partition's pin bench | run 025 |
 | Mutants caught, top | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | run 026 |
-| Setup at SS, partition | no negative slack | +149.1 ps (sign-off) | run 025 |
-| Hold at SS / TT / FF, partition, func | no negative slack | +14.5 / +13.5 / +8.5 ps (sign-off) | run 025 |
-| Hold at SS / TT / FF, partition, shift | no negative slack | +14.5 / +13.5 / +8.5 ps (sign-off) | run 025 |
+| Setup at SS, partition | no negative slack | +187.8 ps (sign-off) | run 028 |
+| Hold at SS / TT / FF, partition, func | no negative slack | +18.1 / +15.2 / +7.5 ps (flow's closure report on the final database); sign-off's worst hold over both modes and all corners +7.5 ps | run 028 |
+| Hold at SS / TT / FF, partition, shift | no negative slack | +34.6 / +19.4 / +7.5 ps (flow's closure report); between its rx and core trees +35.2 ps at FF, at least +57.9 ps at TT | run 028 |
 | Setup at SS, top | no negative slack | +36.5 ps in func (sign-off), +3.3 ps by flat timing | run 026 |
 | Hold, top | no negative slack | func +24.3 / +12.7 / +1.2 ps, shift +17.1 / +10.3 / +1.2 ps at SS / TT / FF (sign-off, partitions by their views); flat timing: func +20.1 / +3.5 / -9.1 ps, shift -25.2 / -44.4 / -59.5 ps inside the partitions | run 026 |
-| Hold buffers, partition | at most 8% of cell area | 3.82% (1,443 cells, 111.8 um2) | run 025 |
+| Hold buffers, partition | at most 8% of cell area | 3.81% (1,440 cells, 111.9 um2) | run 028 |
 | Hold buffers, top | at most 10% of cell area | 8.85% (5,899 cells, 446.3 um2: 5,340 BUFx2 from the tree stage and 559 HB4xp67 delay cells from the ECO) | run 026 |
-| core_clk skew inside the partition | 60 ps share (80 ps per domain) | 46.6 ps at SS, 43.3 at TT, 45.8 at FF | run 025 |
-| core_clk insertion inside the partition | at most 350 ps | 312.6 ps at SS, 243.8 at TT, 206.1 at FF | run 025 |
+| core_clk skew inside the partition | 60 ps share (80 ps per domain) | 50.3 ps at SS, 46.8 at TT, 49.7 at FF | run 028 |
+| core_clk insertion inside the partition | at most 350 ps | 316.9 ps at SS, 247.9 at TT, 209.8 at FF | run 028 |
 | Insertion top pin to leaf, skew through the hierarchy | 595 ps, 100 ps | 552.9 ps and 115.5 ps at SS (107.0 at TT, 103.3 at FF), flat timing on sign-off's netlists and SPEF; the top's own registers 94.8 / 88.0 / 85.2 ps against 80 ps | run 026 |
 | cfg_clk insertion | at most 420 ps, leading core_clk by 100 to 150 ps as planned | 393.7 ps at SS (26.3 ps to spare), leading by 135.7 / 96.5 / 71.0 ps at SS / TT / FF on the means (flat timing); the hops' hold passes at every corner (sign-off) | run 026 |
-| SLVT share of cells | at most 28% | 11.0% partition, 4.3% top | run 025, run 026 |
-| Utilization | 54% partition, 52% top | partition 53.5% (floorplan check), top 50.7% (floorplan check, core less the partitions) | run 025, run 026 |
+| SLVT share of cells | at most 28% | 11.0% partition, 4.3% top | run 028, run 026 |
+| Utilization | 54% partition, 52% top | partition 53.6% (floorplan check), top 50.7% (floorplan check, core less the partitions) | run 028, run 026 |
 | Top channels | at most 12 um | 12.000 um access strips, 9.059 um gaps, 2.430 um port-buffer strip | run 026 |
 | Static IR drop | 1% partition, 2% top | partition 0.53% on VDD and 0.49% on VSS; top 1.81% (sign-off, with the partitions' and SRAMs' power as estimates) | run 025, run 026 |
 | Routing layers | partition M1 to M6, top to M7 | partition M2 to M6 signals, M1 to M6 supply; top M2 to M7 signals, supply to M9 | run 025, run 026 |
 
-Hold buffers by cause (`scripts/hold_buffers.py`; partition after its ECO, run 025; top after its ECO, run 026):
+Hold buffers by cause (`scripts/hold_buffers.py`; partition after its ECO, run 028; top after its ECO, run 026):
 
 | Cause | Partition | Top |
 |---|---|---|
-| lane inputs into the elastic buffer | 360 | 287 |
+| lane inputs into the elastic buffer | 362 | 287 |
 | core_clk across the partition boundary | 221 | 452 |
 | cfg_clk / core_clk hops | 0 | 773 |
 | scan hops between trees in shift | 10 | 27 |
-| data between two trees | 61 | 70 |
-| others (scan inputs and data within one tree, SRAM inputs, ports) | 791 | 4,290 |
-| all, share of cell area (budget) | 1,443, 3.82% (8%) | 5,899, 8.85% (10%) |
+| data between two trees | 47 | 70 |
+| others (scan inputs and data within one tree, SRAM inputs, ports) | 800 | 4,290 |
+| all, share of cell area (budget) | 1,440, 3.81% (8%) | 5,899, 8.85% (10%) |
 
 Open items, each with its figure and cause, are in [signoff/pending](signoff/pending).
 
