@@ -203,7 +203,7 @@ dict for {lane gap} $gaps {
     move_loads [list $pin] [add_buffer $cell $name [$pin getNet] $x $y]
     incr added
   }
-  utl::info FLW 998 [format "%s/scan_clk: %.1f ps short of its lead, %s added, %.1f ps left" $lane $remaining \
+  utl::info FLW 998 [format "%s/scan_clk: %.1f ps of delay wanted for its lead, %s added, %.1f ps left" $lane $remaining \
     [expr { [llength $best] ? [join $best {, }] : {nothing} }] [expr { $remaining - [::tcl::mathop::+ 0.0 {*}[lmap cell $best { dict get $cell_delay $cell }]] }]]
 }
 utl::info FLW 998 "scan_clk pins: $added buffers added"
