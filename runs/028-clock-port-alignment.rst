@@ -164,10 +164,54 @@ the top), worst hold on paths inside the partitions:
      - -89.5 ps
      - +23.6 ps
 
+The ECO's repair sessions, after the alignment (sign-off's one mode and one corner a session,
+partitions by their views; sessions 8 and 10 to 15 found nothing to repair)::
+
+    [INFO FLW-0951] before shift fast: setup 4466.0 ps (0 failing), hold -32.9 ps (294 failing), 1 pins over slew or capacitance limits
+    [INFO FLW-0951] after shift fast: setup 4466.0 ps (0 failing), hold 6.0 ps (0 failing), 0 pins over slew or capacitance limits
+    [INFO FLW-0951] after shift slow: setup 4280.3 ps (0 failing), hold 7.7 ps (0 failing), 1 pins over slew or capacitance limits
+    [INFO FLW-0951] after func fast: setup 259.1 ps (0 failing), hold 5.6 ps (0 failing), 0 pins over slew or capacitance limits
+    [INFO FLW-0951] after func slow: setup 98.2 ps (0 failing), hold 11.7 ps (0 failing), 0 pins over slew or capacitance limits
+
+Flat timing (``scripts/flat_timing.tcl``'s checks) on the ECO's database after its repair
+sessions, before its last route, with the final partition's netlist and SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run 026, final
+     - run 028, before the last route
+   * - hold in ``shift`` at SS / TT / FF
+     - -25.2 / -44.4 / -59.5 ps
+     - +8.1 / +8.9 / +6.3 ps
+   * - hold in ``func`` at SS / TT / FF
+     - +20.1 / +3.5 / -9.1 ps
+     - +11.7 / +5.0 / -2.3 ps
+   * - setup in ``func`` at SS
+     - +3.3 ps
+     - +87.8 ps
+   * - ``core_clk`` skew through the hierarchy at SS / TT / FF
+     - 115.5 / 107.0 / 103.3 ps
+     - 96.4 / 95.6 / 96.0 ps
+   * - ``core_clk`` skew at the top's own registers
+     - 94.8 / 88.0 / 85.2 ps
+     - 74.7 / 69.5 / 67.2 ps
+   * - ``cfg_clk`` insertion at SS, lead over ``core_clk`` at SS / TT / FF
+     - 393.7 ps; 135.7 / 96.5 / 71.0 ps
+     - 389.7 ps; 138.1 / 97.2 / 70.6 ps
+
+The three hold misses left at FF in ``func`` are paths out of the partitions into the top:
+``u_lane1`` ``u_fec.u_descramble.out_data[2]`` into ``lane_data_q[34]`` (-2.3 ps),
+``u_lane0`` ``u_fec.u_chien_forney.search[140]`` through ``scan_out`` into ``scan_lockup_0_3``
+(-1.2 ps) and ``out_data[1]`` into ``lane_data_q[33]`` (-0.8 ps). The ECO repaired them to its
+6 ps margin on the minimum-delay views, which read them about 8 ps better than flat timing.
+
 Not yet run
 -----------
 
-The top's ECO goes on from its fourth session. Its repair sessions, its last route, flat timing
-on its final database, the whole sign-off run of the top and the project's scripts on it are the
-next work; this record gives no top sign-off figure. The alignment's resolution (about 6 ps) and
-its estimate, which each added buffer beats by about 4 ps, are open.
+The top's last route and the session after it were running when this record was written. Flat
+timing on the top's final database, its whole sign-off run, the project's scripts on it and the
+hand-off are the next work; this record gives no top sign-off figure. The alignment's resolution
+(about 6 ps) and its estimate, which each added buffer beat by about 4 ps, are open, and so are
+the three hold misses above.
