@@ -365,7 +365,9 @@ Findings
        sessions of the top's ECO by flat arrivals at their first loads, to
        the lead that the partition's sign-off gives ``scan_clk`` (I-14,
        I-15): after the alignment and before the top's hold repair, hold
-       inside the partitions is +7.5 / +13.6 / +23.6 ps at FF / TT / SS
+       inside the partitions is +7.5 / +13.6 / +23.6 ps at FF / TT / SS, and
+       flat timing in ``shift`` on the ECO's database before its last route
+       passes (+8.1 / +8.9 / +6.3 ps at SS / TT / FF)
    * - I-11
      - The partition's Liberty views give each output one clock-to-output
        arc, which follows the longest path. At FF on the routed partition
@@ -386,8 +388,11 @@ Findings
        ps at TT and -9.1 ps at FF, the miss on a ``scan_out`` path into a
        lockup latch, whose ``scan_clk`` arcs the copies left as they were.
        Since run 028 the copies shift every clock's arc, unconstrained ones
-       too (``scan_out[0]``'s ``scan_clk`` arc by 6 to 8 ps at FF); flat
-       timing on run 028's final databases is not yet run
+       too (``scan_out[0]``'s ``scan_clk`` arc by 6 to 8 ps at FF). Flat
+       timing on run 028's ECO database before its last route reads +5.0 ps
+       at TT and -2.3 ps at FF on three partition outputs, which the ECO
+       repaired to 6 ps on the copies: the copies still read such paths
+       about 8 ps better than flat timing
    * - I-12
      - OpenROAD reads a script as it runs it. An edit of the ECO script
        while a session ran made the session go on into the new text, and it
@@ -413,7 +418,8 @@ Findings
        before an ECO) gives 69.4 / 64.7 / 62.8 ps at the top's own registers
        and 110.3 / 91.7 / 82.3 ps through the hierarchy at SS / TT / FF;
        run 028 before its ECO: 74.8 / 69.7 / 67.4 ps and 95.9 / 95.0 /
-       95.6 ps
+       95.6 ps, before its last route 74.7 / 69.5 / 67.2 ps and 96.4 /
+       95.6 / 96.0 ps (passes)
    * - I-14
      - Below the top's ``scan_clk`` pin the ``scan_clk`` and ``core_clk``
        spines share no path, so flat timing derates each on its own (5%

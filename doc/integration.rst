@@ -674,10 +674,12 @@ Known limits and estimates
        ``core_clk`` skew of 115.5 ps through the hierarchy and 94.8 ps at
        the top's own registers at SS. Sign-off, which times the partitions
        by their views, reads hold of at least +1.2 ps at every corner in
-       both modes. On run 028, after the top's clock ports are aligned and
-       before its hold repair, hold inside the partitions is +7.5, +13.6
-       and +23.6 ps at FF, TT and SS; flat timing on its final databases
-       is not yet run.
+       both modes. On run 028's top, after its ECO's repair sessions and
+       before its last route, flat timing passes hold in ``shift`` (+6.3 ps
+       at FF) and ``core_clk`` skew (96.4 ps through the hierarchy at SS),
+       and misses hold in ``func`` at FF by 2.3 ps on three paths out of
+       the partitions. Flat timing on run 028's final databases is not yet
+       run.
    * - partition clock ports in ``shift``
      - The partition is signed off with a BUFx2 driving each clock port,
        under which its ``scan_clk`` edge reaches its first load ahead of
