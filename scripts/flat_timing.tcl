@@ -61,16 +61,19 @@ foreach library $libraries {
 }
 
 # The partition is linked as its own netlist, so each copy reads the partition's parasitics
-# under its instance name.
+# under its instance name. The top's parasitics come first. Read after the partitions', they
+# took the place of the partitions' part of every net that crosses a partition's edge: a spine
+# buffer driving two core_clk pins saw 8.6 fF of load against 35.8 fF, and a partition output's
+# hold at FF read -2.3 ps against +30.2 ps (run 028).
 read_verilog $lane_netlist
 read_verilog $top_netlist
 if { ![link_design frlrx] } {
   give_up "the top and partition netlists do not link"
 }
+read_spef $top_spef
 foreach lane {0 1 2 3 4 5 6 7} {
   read_spef -path u_lane$lane $lane_spef
 }
-read_spef $top_spef
 
 set ::clock_tree_built 1
 read_sdc $root/constraints/frlrx.$mode.sdc

@@ -22,11 +22,13 @@ if { ![link_design frlrx] } {
   puts "PINS_ERROR the top and partition netlists do not link"
   exit 1
 }
+# the top's parasitics first, so that the nets across a partition's edge keep both parts
+# (scripts/flat_timing.tcl)
 set lanes [lsort -unique [lmap pin [get_pins u_lane*/core_clk] { get_full_name [get_cells -of_objects $pin] }]]
+read_spef $::env(PINS_TOP_SPEF)
 foreach lane $lanes {
   read_spef -path $lane $::env(PINS_LANE_SPEF)
 }
-read_spef $::env(PINS_TOP_SPEF)
 
 set ::clock_tree_built 1
 read_sdc $::env(PINS_SDC)
