@@ -6,7 +6,7 @@ The architecture was reviewed twice before design work, and once more after
 the first full pass to GDS. Each finding was shown with a failing case, and
 the specification carries every fix. The first review gave DR1 to DR11, the
 second R2-1 to R2-5, and the review of the changes after the first full pass
-DR12 to DR15. Rows I-1 to I-16 are faults found later by synthesis, the
+DR12 to DR15. Rows I-1 to I-17 are faults found later by synthesis, the
 floorplan, the flow, the testbench and sign-off, kept in the same form.
 
 A status of "passes" for a testbench run means that the run passes on RTL at
@@ -364,10 +364,11 @@ Findings
        other way (-60.2 ps at FF). Run 028 aligns the ports in three
        sessions of the top's ECO by flat arrivals at their first loads, to
        the lead that the partition's sign-off gives ``scan_clk`` (I-14,
-       I-15): after the alignment and before the top's hold repair, hold
-       inside the partitions is +7.5 / +13.6 / +23.6 ps at FF / TT / SS, and
-       flat timing in ``shift`` on the ECO's database before its last route
-       passes (+8.1 / +8.9 / +6.3 ps at SS / TT / FF)
+       I-15), but it read the ports by flat timing with the partitions' edge
+       nets cut short (I-17). Read correctly, the ECO's database before its
+       last route misses hold in ``shift`` at FF by 8.1 ps (+8.1 / +16.3 ps
+       at SS / TT), with each ``scan_clk`` port 12 to 19 ps ahead of its lead
+       at TT. The top's ECO runs again with the mended reading
    * - I-11
      - The partition's Liberty views give each output one clock-to-output
        arc, which follows the longest path. At FF on the routed partition
@@ -389,10 +390,10 @@ Findings
        lockup latch, whose ``scan_clk`` arcs the copies left as they were.
        Since run 028 the copies shift every clock's arc, unconstrained ones
        too (``scan_out[0]``'s ``scan_clk`` arc by 6 to 8 ps at FF). Flat
-       timing on run 028's ECO database before its last route reads +5.0 ps
-       at TT and -2.3 ps at FF on three partition outputs, which the ECO
-       repaired to 6 ps on the copies: the copies still read such paths
-       about 8 ps better than flat timing
+       timing on run 028's ECO database before its last route, read with
+       the partitions' edge nets whole (I-17), passes: +11.7 / +8.8 / +1.6 ps
+       at SS / TT / FF. Run 024's and run 026's misses were read with those
+       nets cut short
    * - I-12
      - OpenROAD reads a script as it runs it. An edit of the ECO script
        while a session ran made the session go on into the new text, and it
@@ -417,9 +418,11 @@ Findings
        top's own registers at SS; the leaf balance on run 027 (trial,
        before an ECO) gives 69.4 / 64.7 / 62.8 ps at the top's own registers
        and 110.3 / 91.7 / 82.3 ps through the hierarchy at SS / TT / FF;
-       run 028 before its ECO: 74.8 / 69.7 / 67.4 ps and 95.9 / 95.0 /
-       95.6 ps, before its last route 74.7 / 69.5 / 67.2 ps and 96.4 /
-       95.6 / 96.0 ps (passes)
+       run 028 before its last route, read with the partitions' edge nets
+       whole (I-17): 74.7 / 69.5 / 67.2 ps at the top's own registers and
+       126.1 / 119.0 / 116.2 ps through the hierarchy, the top's registers
+       at the early end of the partitions' band (earlier figures were read
+       with those nets cut short)
    * - I-14
      - Below the top's ``scan_clk`` pin the ``scan_clk`` and ``core_clk``
        spines share no path, so flat timing derates each on its own (5%
@@ -432,22 +435,22 @@ Findings
      - hold between the trees on the partition alone, and flat timing in
        ``shift``
      - run 028: +35.2 ps at FF on the partition alone (+6.0 ps on run 027);
-       flat timing after the top's alignment +11.8 ps core to rx tree and
-       +12.4 ps rx to core tree at FF
+       flat timing read whole (I-17) on the top's ECO database before its
+       last route -8.1 ps at FF from the rx tree to the core tree, with the
+       ``scan_clk`` ports 18 to 24 ps ahead of their lead at FF
    * - I-15
      - The partition's sign-off drives both clock ports by a BUFx2, and the
        ``core_clk`` port's 14.8 fF net puts its edge 14.7 / 21.5 / 33.5 ps
        (FF / TT / SS) after the ``scan_clk`` port's at their first loads,
-       which the partition's hold repair counts on. Its view lumps that net
-       at the pin, and read the ``core_clk`` pins 11 to 13 ps late at TT
-       against flat timing on the trial top of run 027.
+       which the partition's hold repair counts on.
      - high
      - The partition's views write each clock port's delay under the
        driver, and the top's alignment brings each ``scan_clk`` port to that
        lead by flat arrivals at the ports' first loads.
      - the alignment sessions' flat reading of the ports
      - run 028: 15.5 to 26.8 ps against a lead of 22.5 ps at TT after three
-       sessions, from 7.8 to 24.7 ps as routed
+       sessions, read with the partitions' edge nets cut short; read whole,
+       33.4 to 40.7 ps against 21.5 ps. Not yet run with the mended reading
    * - I-16
      - The ECO's far-load repair looked pins up by their database name,
        which fails on names with brackets, and passed over them without a
@@ -458,6 +461,20 @@ Findings
        buffer, and a report line that names no pin is warned about.
      - the partition's second func session at SS
      - run 028: one BUFx4 for the fifteen pins, none over the limit after
+   * - I-17
+     - Flat timing read the partitions' parasitics first and the top's last,
+       and the top's then took the place of the partitions' part of every
+       net across a partition's edge. A spine buffer driving two
+       ``core_clk`` pins saw 8.6 fF of load against 35.8 fF, and a partition
+       output's hold at FF read -2.3 ps against +30.2 ps. Every flat figure
+       before run 028 rests on that reading.
+     - high
+     - The flat script and the alignment's port reading take the top's
+       parasitics first, so that the two parts of each such net are joined.
+     - flat timing on run 028's ECO database before its last route
+     - read both ways on the same database (run 028's record): the
+       partitions' latest ``core_clk`` register 30 ps later at SS, shift
+       hold -8.1 ps at FF against +6.3 ps, func hold +1.6 ps against -2.3 ps
 
 Tests and runs
 ==============

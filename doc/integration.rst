@@ -674,20 +674,21 @@ Known limits and estimates
        ``core_clk`` skew of 115.5 ps through the hierarchy and 94.8 ps at
        the top's own registers at SS. Sign-off, which times the partitions
        by their views, reads hold of at least +1.2 ps at every corner in
-       both modes. On run 028's top, after its ECO's repair sessions and
-       before its last route, flat timing passes hold in ``shift`` (+6.3 ps
-       at FF) and ``core_clk`` skew (96.4 ps through the hierarchy at SS),
-       and misses hold in ``func`` at FF by 2.3 ps on three paths out of
-       the partitions. Flat timing on run 028's final databases is not yet
-       run.
+       both modes. Those flat figures were read with the top's parasitics
+       in place of the partitions' part of every net across a partition's
+       edge. Read correctly, run 028's top after its ECO's repair sessions
+       and before its last route passes hold in ``func`` (+1.6 ps at FF)
+       and misses hold in ``shift`` at FF (-8.1 ps) and ``core_clk`` skew
+       through the hierarchy (126.1 ps at SS). Flat timing on run 028's
+       final databases is not yet run.
    * - partition clock ports in ``shift``
      - The partition is signed off with a BUFx2 driving each clock port,
        under which its ``scan_clk`` edge reaches its first load ahead of
        the ``core_clk`` edge by the lead that its views give in
        ``frl_lane_CORNER.clock_ports`` (14.7, 21.5 and 33.5 ps at FF, TT
        and SS on run 028). Whoever drives the partition must deliver
-       ``scan_clk`` with that lead, as the top's alignment does to within
-       about 6 ps at TT, and the partition keeps 33, 37 and 45 ps of hold
+       ``scan_clk`` with that lead, as the top's alignment aims to, and the
+       partition keeps 33, 37 and 45 ps of hold
        between its rx and core trees for the derates of two clock paths
        that share nothing below the chip's ``scan_clk``.
    * - hand-off constraints' timing

@@ -1053,8 +1053,8 @@ top's ECO opens with three alignment sessions at TT on the routed top: each
 reads both ports' arrivals at their first loads on the top's and the
 partition's netlists and parasitics, takes buffers off the scan spine's
 delay chain while a ``scan_clk`` port is late, and puts a set of buffers in
-front of each early ``scan_clk`` pin, until every port is within about
-6 ps of its lead, which is as fine as the smallest buffer allows.
+front of each early ``scan_clk`` pin, until every port is as near its lead
+as the smallest buffer's delay allows (about 11.5 ps at TT).
 
 Below the ``scan_clk`` pin the two spines share no path, so timing across
 the hierarchy derates each on its own, about 10% of a pin's arrival between

@@ -24,9 +24,10 @@ Flat timing in ``shift`` failed hold inside the partitions on the trial top of r
 - Below the top's ``scan_clk`` pin the two spines share no path, so flat timing derates each on
   its own, 5% of about 225 ps at FF either way. The partition alone never sees those 20 to 25 ps.
 
-The partition's view also lumps the ``core_clk`` net's 14.8 fF on the pin. On the trial top it
-read the ``core_clk`` pins 11 to 13 ps later at TT than flat timing does, so an alignment by the
-views alone left the ports that much short of their lead.
+The views and flat timing disagreed on the ports' arrivals by 11 to 13 ps at TT on the trial top,
+which was first put down to the view lumping the ``core_clk`` net on its pin. The alignment was
+therefore made to read the ports by flat timing. That reading was itself wrong (see "Flat
+timing's parasitics across the partitions' edges" below).
 
 Fix
 ---
@@ -106,7 +107,7 @@ at SS / TT / FF against 100 ps, and 74.8 / 69.7 / 67.4 ps at the top's own regis
 80 ps; ``cfg_clk`` insertion 390.7 ps at SS.
 
 The alignment sessions, ``core_clk`` less ``scan_clk`` arrival at the ports' first loads at TT
-by flat timing, against a lead of 22.5 ps. The sessions read the views of the partition's first
+by flat timing with the partitions' parasitics first, against a lead of 22.5 ps. The sessions read the views of the partition's first
 ECO version, on which the lead was 22.5 ps; on the final partition it is 21.5 ps:
 
 .. list-table::
@@ -146,7 +147,8 @@ buffers for like ones (``u_lane2`` and ``u_lane3`` 6.7 and 7.0 ps short, ``u_lan
 ``u_lane1`` 4.3 ps over).
 
 Flat timing in ``shift`` on the database after the third session (before any hold repair at
-the top), worst hold on paths inside the partitions:
+the top), worst hold on paths inside the partitions, read with the partitions' parasitics first,
+which the next section shows to be wrong:
 
 .. list-table::
    :header-rows: 1
@@ -173,45 +175,72 @@ partitions by their views; sessions 8 and 10 to 15 found nothing to repair)::
     [INFO FLW-0951] after func fast: setup 259.1 ps (0 failing), hold 5.6 ps (0 failing), 0 pins over slew or capacitance limits
     [INFO FLW-0951] after func slow: setup 98.2 ps (0 failing), hold 11.7 ps (0 failing), 0 pins over slew or capacitance limits
 
-Flat timing (``scripts/flat_timing.tcl``'s checks) on the ECO's database after its repair
-sessions, before its last route, with the final partition's netlist and SPEF:
+Flat timing's parasitics across the partitions' edges
+-------------------------------------------------------
+
+The three hold misses that flat timing first read at FF in ``func`` on this database (-2.3 ps on
+``u_lane1`` ``out_data[2]`` into ``lane_data_q[34]``) did not show in the top's own timing, which
+read +31.8 ps on the same path. The path's load column gave the cause: the partition's output
+buffer drove 0.6 fF in flat timing against 6.2 fF at the top, and the spine's pair buffer drove
+8.6 fF against 35.8 fF. ``scripts/flat_timing.tcl`` read the partitions' parasitics first and the
+top's last, and the top's then took the place of the partitions' part of every net that crosses
+a partition's edge. Read the other way round, the two parts are joined::
+
+    partitions' parasitics first                    top's parasitics first
+    8.6  8.6  18.0  184.3 ^ core_clk_spine_pair3/Y   35.8  24.0  18.8  185.1 ^ core_clk_spine_pair3/Y
+    0.6  4.6  10.1  358.2 v u_lane1/output205/Y       6.2  18.6  15.1  386.5 v u_lane1/output205/Y
+                    -2.3  slack (VIOLATED)                               30.2  slack (MET)
+
+Every flat figure before this commit was read the first way, those of run 026 included, and so
+were the ports' arrivals that the three alignment sessions of this run aimed by. The flat script
+and the alignment's reading (``flow/frlrx/clock_pins.tcl``) now take the top's parasitics first.
+
+Flat timing on the ECO's database after its repair sessions, before its last route, with the
+final partition's netlist and SPEF, both readings:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - run 026, final
-     - run 028, before the last route
+     - partitions' parasitics first
+     - top's parasitics first
    * - hold in ``shift`` at SS / TT / FF
-     - -25.2 / -44.4 / -59.5 ps
      - +8.1 / +8.9 / +6.3 ps
+     - +8.1 / +16.3 / -8.1 ps (52 endpoints at FF, rx tree to core tree)
    * - hold in ``func`` at SS / TT / FF
-     - +20.1 / +3.5 / -9.1 ps
      - +11.7 / +5.0 / -2.3 ps
+     - +11.7 / +8.8 / +1.6 ps
    * - setup in ``func`` at SS
-     - +3.3 ps
      - +87.8 ps
+     - +63.6 ps
+   * - ``core_clk`` insertion at SS
+     - 563.4 ps
+     - 593.1 ps (limit 595 ps)
    * - ``core_clk`` skew through the hierarchy at SS / TT / FF
-     - 115.5 / 107.0 / 103.3 ps
      - 96.4 / 95.6 / 96.0 ps
+     - 126.1 / 119.0 / 116.2 ps
    * - ``core_clk`` skew at the top's own registers
-     - 94.8 / 88.0 / 85.2 ps
      - 74.7 / 69.5 / 67.2 ps
-   * - ``cfg_clk`` insertion at SS, lead over ``core_clk`` at SS / TT / FF
-     - 393.7 ps; 135.7 / 96.5 / 71.0 ps
-     - 389.7 ps; 138.1 / 97.2 / 70.6 ps
+     - 74.7 / 69.5 / 67.2 ps
+   * - ``cfg_clk`` lead over ``core_clk`` at SS / TT / FF
+     - 138.1 / 97.2 / 70.6 ps
+     - 160.8 / 115.5 / 86.5 ps
 
-The three hold misses left at FF in ``func`` are paths out of the partitions into the top:
-``u_lane1`` ``u_fec.u_descramble.out_data[2]`` into ``lane_data_q[34]`` (-2.3 ps),
-``u_lane0`` ``u_fec.u_chien_forney.search[140]`` through ``scan_out`` into ``scan_lockup_0_3``
-(-1.2 ps) and ``out_data[1]`` into ``lane_data_q[33]`` (-0.8 ps). The ECO repaired them to its
-6 ps margin on the minimum-delay views, which read them about 8 ps better than flat timing.
+Read the second way, each ``scan_clk`` port leads its ``core_clk`` port at the first loads by
+33.4 to 40.7 ps at TT against a lead of 21.5 ps (32.5 to 38.5 ps against 14.7 ps at FF), so the
+alignment left every ``scan_clk`` port 12 to 19 ps too early at TT, and the hops from the rx tree
+to the core tree miss hold at FF. The partitions' registers arrive about 30 ps later at SS than
+the first reading gave, and the top's registers, which the tree stage aims at the partitions'
+band by the latency in the partition's view, now sit at its early end.
 
 Not yet run
 -----------
 
-The top's last route and the session after it were running when this record was written. Flat
-timing on the top's final database, its whole sign-off run, the project's scripts on it and the
-hand-off are the next work; this record gives no top sign-off figure. The alignment's resolution
-(about 6 ps) and its estimate, which each added buffer beat by about 4 ps, are open, and so are
-the three hold misses above.
+The top's last route and the session after it were running when this record was written. The
+top's ECO has to run again from its first session, since its alignment aimed by the wrong
+reading, and the top's ``core_clk`` registers have to move about 30 ps later against the
+partitions' band, within the 595 ps insertion limit that the partitions' latest registers
+already nearly reach at SS (593.1 ps). Flat timing on the final database, the top's whole
+sign-off run, the project's scripts on it and the hand-off follow. This record gives no top
+sign-off figure. The alignment's resolution (about 6 ps) and its estimate, which each added
+buffer beat by about 4 ps, are open too.

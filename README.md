@@ -30,17 +30,17 @@ Release 1.0 is commit 7c425b5 (tag `release-1.0`), cut from the final databases 
 
 Run 028 rebuilds both levels for the `shift` misses of flat timing. The partition keeps 33 / 37 / 45 ps of hold
 (FF / TT / SS) between its rx and core trees, for the derates of two clock spines at the top that share no path
-below the `scan_clk` pin, and is SIGNOFF PASS again (whole sign-off run with the repository at commit d33ea44: setup +187.8 ps,
-hold +7.5 ps, hold buffers 3.81%). The top's ECO now opens with three sessions that bring each partition's
-`scan_clk` port to the lead over its `core_clk` port that the partition's sign-off gives it, read by flat timing at
-the ports' first loads. After those sessions, and before the top's hold repair, flat timing reads hold inside the
-partitions of +7.5 / +13.6 / +23.6 ps at FF / TT / SS, against -60.2 / -73.8 / -89.5 ps on the trial of run 027.
-The top's ECO then repaired it to +98.2 ps of setup at SS and +5.6 ps of hold at FF, partitions by their views. Flat
-timing on that database, before the ECO's last route, passes every check but one: hold in `shift` +8.1 / +8.9 /
-+6.3 ps at SS / TT / FF, `core_clk` skew 96.4 ps through the hierarchy and 74.7 ps at the top's own registers at SS,
-setup +87.8 ps at SS, and hold in `func` +11.7 / +5.0 ps at SS / TT but -2.3 ps at FF on three paths out of the
-partitions into the top, which the minimum-delay views read about 8 ps better. The top's last route, flat timing on
-its final database and its whole sign-off run are not yet done, so the release figures above stand for the top
+below the `scan_clk` pin, and is SIGNOFF PASS again (whole sign-off run with the repository at commit d33ea44:
+setup +187.8 ps, hold +7.5 ps, hold buffers 3.81%). The top's ECO now opens with three sessions that bring each
+partition's `scan_clk` port to the lead over its `core_clk` port that the partition's sign-off gives it, and then
+repaired the top to +98.2 ps of setup at SS and +5.6 ps of hold at FF, partitions by their views. Run 028 also found
+that flat timing had read the top's parasitics after the partitions', so that the top's replaced the partitions'
+part of every net across a partition's edge. Every flat figure before it rests on that reading, run 026's above
+included, and so did the alignment. Read correctly, the top's ECO database before its last route passes hold in
+`func` (+11.7 / +8.8 / +1.6 ps at SS / TT / FF) and setup (+63.6 ps at SS), but misses hold in `shift` at FF by
+8.1 ps (the `scan_clk` ports 12 to 19 ps too early at TT) and `core_clk` skew through the hierarchy (126.1 ps at
+SS, the top's registers at the early end of the partitions' band). The top's ECO must run again with the mended
+reading, so the release figures above stand for the top
 ([runs/028-clock-port-alignment.rst](runs/028-clock-port-alignment.rst)).
 
 RTL freeze is declared on the RTL of commit 5fa8db8, which `rtl/` has kept since. The whole sign-off runs of both
@@ -72,7 +72,7 @@ both levels' netlists and extracted parasitics.
 | Hold buffers, top | at most 10% of cell area | 8.85% (5,899 cells, 446.3 um2: 5,340 BUFx2 from the tree stage and 559 HB4xp67 delay cells from the ECO) | run 026 |
 | core_clk skew inside the partition | 60 ps share (80 ps per domain) | 50.3 ps at SS, 46.8 at TT, 49.7 at FF | run 028 |
 | core_clk insertion inside the partition | at most 350 ps | 316.9 ps at SS, 247.9 at TT, 209.8 at FF | run 028 |
-| Insertion top pin to leaf, skew through the hierarchy | 595 ps, 100 ps | 552.9 ps and 115.5 ps at SS (107.0 at TT, 103.3 at FF), flat timing on sign-off's netlists and SPEF; the top's own registers 94.8 / 88.0 / 85.2 ps against 80 ps. Run 028 before the top's last route: 563.4 ps and 96.4 / 95.6 / 96.0 ps, the top's own registers 74.7 / 69.5 / 67.2 ps | run 026, run 028 |
+| Insertion top pin to leaf, skew through the hierarchy | 595 ps, 100 ps | 552.9 ps and 115.5 ps at SS (107.0 at TT, 103.3 at FF), flat timing on sign-off's netlists and SPEF; the top's own registers 94.8 / 88.0 / 85.2 ps against 80 ps. Run 026's figures were read with the partitions' edge nets cut short. Run 028 before the top's last route, read correctly: 593.1 ps and 126.1 / 119.0 / 116.2 ps, the top's own registers 74.7 / 69.5 / 67.2 ps | run 026, run 028 |
 | cfg_clk insertion | at most 420 ps, leading core_clk by 100 to 150 ps as planned | 393.7 ps at SS (26.3 ps to spare), leading by 135.7 / 96.5 / 71.0 ps at SS / TT / FF on the means (flat timing); the hops' hold passes at every corner (sign-off) | run 026 |
 | SLVT share of cells | at most 28% | 11.0% partition, 4.3% top | run 028, run 026 |
 | Utilization | 54% partition, 52% top | partition 53.6% (floorplan check), top 50.7% (floorplan check, core less the partitions) | run 028, run 026 |
