@@ -230,17 +230,39 @@ Read the second way, each ``scan_clk`` port leads its ``core_clk`` port at the f
 33.4 to 40.7 ps at TT against a lead of 21.5 ps (32.5 to 38.5 ps against 14.7 ps at FF), so the
 alignment left every ``scan_clk`` port 12 to 19 ps too early at TT, and the hops from the rx tree
 to the core tree miss hold at FF. The partitions' registers arrive about 30 ps later at SS than
-the first reading gave, and the top's registers, which the tree stage aims at the partitions'
-band by the latency in the partition's view, now sit at its early end.
+the first reading gave. ``core_clk`` register arrivals at SS, midway between early and late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - earliest
+     - latest
+     - mean
+   * - the top's own (5,787)
+     - 467.0 ps
+     - 541.7 ps
+     - 486.2 ps
+   * - each partition (1,726)
+     - 537.5 to 542.9 ps
+     - 587.8 to 593.1 ps
+     - 553.7 to 559.1 ps
+
+The tree stage aims the top's registers at the partitions' band by the latency that the
+partition's slow view gives (208.8 to 269.4 ps), while the partition's own closure report puts
+its registers 266.7 to 316.9 ps after its pin at SS. Bringing the top's earliest registers within 100 ps of
+the partitions' latest needs them about 26 ps later at SS, and each partition output that a top
+register captures then needs that much more hold (147 hold buffers on those paths now, the top's
+hold buffers at 7.18% of its 10% share on this database).
 
 Not yet run
 -----------
 
-The top's last route and the session after it were running when this record was written. The
-top's ECO has to run again from its first session, since its alignment aimed by the wrong
-reading, and the top's ``core_clk`` registers have to move about 30 ps later against the
-partitions' band, within the 595 ps insertion limit that the partitions' latest registers
-already nearly reach at SS (593.1 ps). Flat timing on the final database, the top's whole
+The top's ECO has to run again from its first session, since its alignment aimed by the wrong
+reading; its last route on that alignment was stopped. The top's earliest ``core_clk``
+registers have to move about 26 ps later at SS against the partitions' band, within the 595 ps
+insertion limit that the partitions' latest registers already nearly reach (593.1 ps), and
+within the top's hold-buffer share. Flat timing on the final database, the top's whole
 sign-off run, the project's scripts on it and the hand-off follow. This record gives no top
 sign-off figure. The alignment's resolution (about 6 ps) and its estimate, which each added
 buffer beat by about 4 ps, are open too.
