@@ -368,7 +368,10 @@ Findings
        nets cut short (I-17). Read correctly, the ECO's database before its
        last route misses hold in ``shift`` at FF by 8.1 ps (+8.1 / +16.3 ps
        at SS / TT), with each ``scan_clk`` port 12 to 19 ps ahead of its lead
-       at TT. The top's ECO runs again with the mended reading
+       at TT. Started again with the mended reading, two alignment sessions
+       leave every port within 2.9 ps of its lead, and hold inside the
+       partitions reads +2.7 / +19.4 / +32.6 ps at FF / TT / SS before the
+       top's hold repair
    * - I-11
      - The partition's Liberty views give each output one clock-to-output
        arc, which follows the longest path. At FF on the routed partition
@@ -450,7 +453,8 @@ Findings
      - the alignment sessions' flat reading of the ports
      - run 028: 15.5 to 26.8 ps against a lead of 22.5 ps at TT after three
        sessions, read with the partitions' edge nets cut short; read whole,
-       33.4 to 40.7 ps against 21.5 ps. Not yet run with the mended reading
+       33.4 to 40.7 ps against 21.5 ps. With the mended reading, 18.6 to
+       23.6 ps against 21.5 ps after two sessions
    * - I-16
      - The ECO's far-load repair looked pins up by their database name,
        which fails on names with brackets, and passed over them without a

@@ -255,14 +255,52 @@ the partitions' latest needs them about 26 ps later at SS, and each partition ou
 register captures then needs that much more hold (147 hold buffers on those paths now, the top's
 hold buffers at 7.18% of its 10% share on this database).
 
+The ECO again, with the mended reading
+--------------------------------------
+
+The first ECO's last route was stopped and the ECO started again from its first session. The
+routed top as it came from its route, and after the first two alignment sessions, by flat timing
+with the top's parasitics first (``core_clk`` less ``scan_clk`` at the first loads at TT, lead
+21.5 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - routed
+     - session 1
+     - session 2
+   * - ``u_lane0`` / ``u_lane1``
+     - 20.4 / 18.7
+     - 11.9 / 10.9
+     - 20.7 / 19.8
+   * - ``u_lane2`` / ``u_lane3``
+     - 24.0 / 23.7
+     - 16.5 / 16.2
+     - 18.6 / 23.6
+   * - ``u_lane4`` / ``u_lane5``
+     - 32.5 / 33.8
+     - 13.2 / 14.2
+     - 22.2 / 22.5
+   * - ``u_lane6`` / ``u_lane7``
+     - 36.2 / 37.8
+     - 10.7 / 13.8
+     - 21.2 / 22.9
+
+Session 1 (8.2 min) took one buffer off the chain and added 20, each of which came out about 4 ps
+slower than estimated; session 2 (5.5 min) left every port within 2.9 ps of its lead. Flat timing
+in ``shift`` on session 2's database, before the top's hold repair, worst hold inside the
+partitions: +2.7 ps at FF (rx tree to core tree, ``u_lane7`` ``u_count_cross.request_q``), +19.4
+ps at TT, +32.6 ps at SS.
+
 Not yet run
 -----------
 
-The top's ECO has to run again from its first session, since its alignment aimed by the wrong
-reading; its last route on that alignment was stopped. The top's earliest ``core_clk``
-registers have to move about 26 ps later at SS against the partitions' band, within the 595 ps
-insertion limit that the partitions' latest registers already nearly reach (593.1 ps), and
-within the top's hold-buffer share. Flat timing on the final database, the top's whole
-sign-off run, the project's scripts on it and the hand-off follow. This record gives no top
-sign-off figure. The alignment's resolution (about 6 ps) and its estimate, which each added
-buffer beat by about 4 ps, are open too.
+The second ECO's repair sessions and last route were running at the end of this record. The
+top's earliest ``core_clk`` registers have to move about 26 ps later at SS against the
+partitions' band, within the 595 ps insertion limit that the partitions' latest registers
+already nearly reach (593.1 ps), and within the top's hold-buffer share. Flat timing on the
+final database, the top's whole sign-off run, the project's scripts on it and the hand-off
+follow. This record gives no top sign-off figure. The alignment's estimate, which each added
+buffer beat by about 4 ps, and its resolution, the smallest buffer's delay of about 11.5 ps at
+TT, are open too.

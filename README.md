@@ -39,8 +39,10 @@ part of every net across a partition's edge. Every flat figure before it rests o
 included, and so did the alignment. Read correctly, the top's ECO database before its last route passes hold in
 `func` (+11.7 / +8.8 / +1.6 ps at SS / TT / FF) and setup (+63.6 ps at SS), but misses hold in `shift` at FF by
 8.1 ps (the `scan_clk` ports 12 to 19 ps too early at TT) and `core_clk` skew through the hierarchy (126.1 ps at
-SS, the top's registers at the early end of the partitions' band). The top's ECO must run again with the mended
-reading, so the release figures above stand for the top
+SS, the top's registers at the early end of the partitions' band). Started again with the mended reading, the ECO's
+first two alignment sessions left every `scan_clk` port within 2.9 ps of its lead, and flat timing on that database
+reads hold inside the partitions of +2.7 / +19.4 / +32.6 ps at FF / TT / SS before the top's hold repair. That ECO
+had not ended when this was written, so the release figures above stand for the top
 ([runs/028-clock-port-alignment.rst](runs/028-clock-port-alignment.rst)).
 
 RTL freeze is declared on the RTL of commit 5fa8db8, which `rtl/` has kept since. The whole sign-off runs of both
