@@ -284,7 +284,7 @@ frlrx_eco_typical := $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $$(PARTITION_DIR)
 frlrx-eco: frlrx-finish
 	mkdir -p $(frlrx_eco)
 	cp flow/common/eco.tcl $(frlrx_eco)/eco_script.tcl
-	scripts=$$(cat $(frlrx_eco)/eco_script.tcl flow/frlrx/clock_align.tcl flow/frlrx/clock_pins.tcl | sha256sum | cut -c1-64); \
+	scripts=$$(cat $(frlrx_eco)/eco_script.tcl flow/frlrx/clock_align.tcl flow/frlrx/clock_pins.tcl scripts/flat_read.tcl | sha256sum | cut -c1-64); \
 	input=$(call orfs_results,frlrx)/6_final.odb; number=0; \
 	for session in $(frlrx_eco_sessions); do \
 	  set -- $$(echo $$session | tr : ' '); number=$$((number + 1)); \

@@ -46,33 +46,12 @@ foreach file [list $top_netlist $top_spef $lane_netlist $lane_spef] {
 puts "flat $mode $corner: top $top_netlist, $top_spef"
 puts "flat $mode $corner: partition $lane_netlist, $lane_spef"
 
-# libraries
-set libraries {}
-foreach group {AO INVBUF OA SIMPLE SEQ} {
-  foreach vt {LVT RVT SLVT} {
-    lappend libraries {*}[glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]
-  }
-}
-foreach macro {fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64} {
-  lappend libraries $platform/lib/NLDM/$macro.lib
-}
-foreach library $libraries {
+source $root/scripts/flat_read.tcl
+foreach library [flat_libraries $platform $tag] {
   read_liberty $library
 }
-
-# The partition is linked as its own netlist, so each copy reads the partition's parasitics
-# under its instance name. The top's parasitics come first. Read after the partitions', they
-# took the place of the partitions' part of every net that crosses a partition's edge: a spine
-# buffer driving two core_clk pins saw 8.6 fF of load against 35.8 fF, and a partition output's
-# hold at FF read -2.3 ps against +30.2 ps (run 028).
-read_verilog $lane_netlist
-read_verilog $top_netlist
-if { ![link_design frlrx] } {
+if { ![llength [flat_link $top_netlist $top_spef $lane_netlist $lane_spef]] } {
   give_up "the top and partition netlists do not link"
-}
-read_spef $top_spef
-foreach lane {0 1 2 3 4 5 6 7} {
-  read_spef -path u_lane$lane $lane_spef
 }
 
 set ::clock_tree_built 1
@@ -119,69 +98,11 @@ if { $mode ne "func" } {
   exit $failed
 }
 
-# clock arrivals
-# A register's latency is taken midway between its early and late arrival, so that the
-# derates do not count as skew. Macro clock pins are not registers, and the cfg_clk divider
-# is clocked at the root on purpose, so both are left out.
-proc register_behind { pin } {
-  for { set step 0 } { $step < 4 } { incr step } {
-    set cell [get_cells -of_objects $pin]
-    if { [get_pins -quiet [get_full_name $cell]/CLK] ne "" } {
-      return [get_full_name $cell]
-    }
-    set input [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
-    set pin [lindex [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"] 0]
-    if { $pin eq "" } {
-      break
-    }
-  }
-  return ""
-}
-set dividers {}
-foreach clock [all_clocks] {
-  if { [get_property $clock is_generated] } {
-    foreach source [get_property $clock sources] {
-      set divider [register_behind $source]
-      if { $divider ne "" } {
-        lappend dividers $divider
-      }
-    }
-  }
-}
-set dividers [lsort -unique $dividers]
+# clock arrivals, midway between early and late (scripts/flat_read.tcl)
+set dividers [clock_dividers]
 puts "flat $mode $corner: dividers left out: $dividers"
 
-proc latency { pin } {
-  expr { ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0 }
-}
-proc clocked { pin } {
-  expr { abs([get_property $pin arrival_max_rise]) < 1e6 && abs([get_property $pin arrival_min_rise]) < 1e6 }
-}
-proc register_latencies { clock } {
-  set found {}
-  foreach pin [get_pins -quiet [all_registers -clock [get_clocks $clock] -clock_pins]] {
-    set cell [get_cells -of_objects $pin]
-    if { [string match fake* [get_property $cell ref_name]] || [get_full_name $cell] in $::dividers || ![clocked $pin] } {
-      continue
-    }
-    if { [regexp {^(u_lane[0-7])/} [get_full_name $pin] -> group] } {
-      dict lappend found $group [latency $pin]
-    } else {
-      dict lappend found top [latency $pin]
-    }
-  }
-  return $found
-}
-proc spread { times } {
-  set times [lsort -real $times]
-  set sum 0.0
-  foreach time $times {
-    set sum [expr { $sum + $time }]
-  }
-  list [lindex $times 0] [lindex $times end] [expr { $sum / [llength $times] }] [llength $times]
-}
-
-set core [register_latencies core_clk]
+set core [register_latencies core_clk $dividers]
 set all_core {}
 foreach group [lsort [dict keys $core]] {
   lassign [spread [dict get $core $group]] earliest latest mean count
@@ -199,7 +120,7 @@ lassign [spread [dict get $core top]] earliest latest
 judge [expr { $latest - $earliest <= 80 }] \
   [format "core_clk skew at the top's own registers %.1f ps (%.1f to %.1f ps), limit 80 ps" [expr { $latest - $earliest }] $earliest $latest]
 
-set cfg [register_latencies cfg_clk]
+set cfg [register_latencies cfg_clk $dividers]
 if { ![dict exists $cfg top] } {
   give_up "cfg_clk reaches no register"
 }
@@ -211,7 +132,7 @@ set lead [expr { $core_mean - $cfg_mean }]
 judge [expr { $lead >= 100 && $lead <= 150 }] [format "cfg_clk leads the core_clk registers by %.1f ps (means), planned 100 to 150 ps" $lead]
 
 foreach clock {pix_clk0 pix_clk1} {
-  set pix [register_latencies $clock]
+  set pix [register_latencies $clock $dividers]
   if { ![dict exists $pix top] } {
     give_up "$clock reaches no register"
   }

@@ -1,33 +1,18 @@
 # Arrival of each partition's clock ports at their first loads in shift, on the top's and the
-# partition's netlists and parasitics, as flat timing reads them. Run by the top's alignment.
+# partition's netlists and parasitics, as flat timing reads them (scripts/flat_read.tcl). Run by
+# the top's alignment.
 
+source $::env(PROJECT_DIR)/scripts/flat_read.tcl
 set corner $::env(PINS_CORNER)
 set tag [dict get { slow SS typical TT fast FF } $corner]
-set platform $::env(PLATFORM_DIR)
 
-foreach group {AO INVBUF OA SIMPLE SEQ} {
-  foreach vt {LVT RVT SLVT} {
-    foreach library [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] {
-      read_liberty $library
-    }
-  }
+foreach library [flat_libraries $::env(PLATFORM_DIR) $tag] {
+  read_liberty $library
 }
-foreach macro {fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-
-read_verilog $::env(PINS_LANE_NETLIST)
-read_verilog $::env(PINS_TOP_NETLIST)
-if { ![link_design frlrx] } {
+set lanes [flat_link $::env(PINS_TOP_NETLIST) $::env(PINS_TOP_SPEF) $::env(PINS_LANE_NETLIST) $::env(PINS_LANE_SPEF)]
+if { ![llength $lanes] } {
   puts "PINS_ERROR the top and partition netlists do not link"
   exit 1
-}
-# the top's parasitics first, so that the nets across a partition's edge keep both parts
-# (scripts/flat_timing.tcl)
-set lanes [lsort -unique [lmap pin [get_pins u_lane*/core_clk] { get_full_name [get_cells -of_objects $pin] }]]
-read_spef $::env(PINS_TOP_SPEF)
-foreach lane $lanes {
-  read_spef -path $lane $::env(PINS_LANE_SPEF)
 }
 
 set ::clock_tree_built 1
