@@ -277,8 +277,12 @@ frlrx_eco := $(BUILD)/frlrx/results/asap7/frlrx/eco
 # over the partition's core_clk port in shift on the routed top (flow/frlrx/clock_align.tcl), at
 # TT, between the corners. Each later one mends what the one before it missed, since the edits
 # are estimated before their wires are routed: on the trial top of run 027 the first left the
-# ports 10 to 17 ps short of their lead and the second -5.0 to +8.5 ps from it.
-frlrx_eco_sessions := align:typical:0 align:typical:0 align:typical:0 $(call eco_sessions,6,6) func:slow:6
+# ports 10 to 17 ps short of their lead and the second -5.0 to +8.5 ps from it. Ahead of them
+# an alignment session at SS moves the top's own core_clk registers within the partitions'
+# band by delay buffers in front of the top's tree chain, from both bands read flat at each
+# corner: the tree stage's aim, by the partition view's latency and the placement estimate, left
+# them 126.1 ps apart through the hierarchy at SS on run 028.
+frlrx_eco_sessions := align:slow:0 align:typical:0 align:typical:0 align:typical:0 $(call eco_sessions,6,6) func:slow:6
 frlrx_eco_typical := $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $$(PARTITION_DIR)/frl_lane_typical.lib
 .PHONY: frlrx-eco
 frlrx-eco: frlrx-finish

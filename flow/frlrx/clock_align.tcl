@@ -1,3 +1,6 @@
+# An alignment session at SS moves the top's own core_clk registers against the partitions'
+# (the core_clk band, below); the sessions at the other corners align the scan_clk ports.
+#
 # The twin spines are balanced at the tree stage on estimated wires, and routed they come apart:
 # on the trial top of run 027 each scan_clk pin arrived 21 to 35 ps after its partition's
 # core_clk pin at FF in shift, because the router took the scan spine's trunk on M5 and the core
@@ -87,6 +90,162 @@ utl::info FLW 996 [format "the partitions' sign-off leads each scan_clk port by 
 
 report_pin_gaps "before alignment"
 set block [ord::get_db_block]
+
+# core_clk band (the session at SS)
+# The tree stage aims the top's own core_clk registers at the partitions' registers by the
+# latency that the partition's slow view gives, 208.8 to 269.4 ps at SS on run 028, where the
+# partition's own closure reads 266.7 to 316.9 ps after its pin, and on its placement estimate.
+# Read flat on run 028's routed top, the top's registers arrived at 467.0 to 541.7 ps at SS and
+# the partitions' at 537.5 to 593.1 ps, 126.1 ps of skew through the hierarchy against 100 ps.
+# The session at SS reads both bands flat in func at SS, TT and FF on the routed database and
+# puts delay buffers in front of the first buffer of the top's own tree chain (the tree stage's
+# core_clk_tree chain), which moves only the top's own registers. The delay is sized at SS: each
+# corner's need counts in SS picoseconds by the ratio of the top registers' mean arrivals. The
+# smallest delay brings the top's earliest register within 90 ps of the partitions' latest at
+# every corner; the largest keeps its latest register within 585 ps and within 90 ps of the
+# partitions' earliest; the session aims midway between the two.
+set band_margin 10.0
+set band_corners {slow typical fast}
+set band_tags { slow SS typical TT fast FF }
+
+proc flat_band { spef band_corner } {
+  set netlist $::env(OBJECTS_DIR)/[file rootname [file tail $::output]]_pins.v
+  write_verilog $netlist -remove_cells [find_physical_only_masters]
+  set ::env(PINS_BAND) 1
+  set ::env(PINS_CORNER) $band_corner
+  set ::env(PINS_TOP_NETLIST) $netlist
+  set ::env(PINS_TOP_SPEF) $spef
+  set ::env(PINS_LANE_NETLIST) $::env(PARTITION_DIR)/frl_lane.v
+  set ::env(PINS_LANE_SPEF) $::env(PARTITION_DIR)/frl_lane.spef
+  set ::env(PINS_SDC) $::env(PROJECT_DIR)/constraints/frlrx.func.sdc
+  set failed [catch { exec sta -no_splash -exit $::env(BLOCK_DIR)/clock_pins.tcl 2>@1 } text]
+  unset ::env(PINS_BAND)
+  if { $failed } {
+    utl::error FLW 993 "flat core_clk band at $band_corner failed: [lindex [split $text \n] end]"
+  }
+  set top {}
+  set lanes {}
+  foreach { line group earliest latest mean count } [regexp -all -inline -line {^BAND (\S+) (\S+) (\S+) (\S+) (\d+)$} $text] {
+    if { $group eq "top" } {
+      set top [list $earliest $latest $mean]
+    } else {
+      lappend lanes [list $earliest $latest]
+    }
+  }
+  if { ![llength $top] || [llength $lanes] != 8 } {
+    utl::error FLW 993 "flat core_clk band at $band_corner not read: [llength $lanes] partitions"
+  }
+  list {*}$top [tcl::mathfunc::min {*}[lmap lane $lanes { lindex $lane 0 }]] \
+    [tcl::mathfunc::max {*}[lmap lane $lanes { lindex $lane 1 }]]
+}
+
+proc report_band { label spef } {
+  foreach band_corner $::band_corners {
+    lassign [flat_band $spef $band_corner] top_min top_max top_mean lane_min lane_max
+    utl::info FLW 993 [format "%s at %s: the top's registers %.1f to %.1f ps, the partitions' %.1f to %.1f ps, through the hierarchy %.1f ps" \
+      $label [dict get $::band_tags $band_corner] $top_min $top_max $lane_min $lane_max \
+      [expr { max($top_max, $lane_max) - min($top_min, $lane_min) }]]
+  }
+}
+
+if { $corner eq "slow" } {
+  set lower 0.0
+  set upper 1e9
+  set bands [dict create]
+  foreach band_corner $band_corners {
+    dict set bands $band_corner [flat_band [file rootname $input].spef $band_corner]
+  }
+  set slow_mean [lindex [dict get $bands slow] 2]
+  dict for {band_corner band} $bands {
+    lassign $band top_min top_max top_mean lane_min lane_max
+    set ratio [expr { $slow_mean / $top_mean }]
+    set need [expr { ($lane_max - (100.0 - $band_margin) - $top_min) * $ratio }]
+    set room [expr { min((595.0 - $band_margin) - $top_max, $lane_min + (100.0 - $band_margin) - $top_max) * $ratio }]
+    utl::info FLW 993 [format "before alignment at %s: the top's registers %.1f to %.1f ps, the partitions' %.1f to %.1f ps, through the hierarchy %.1f ps; the top's registers want %.1f to %.1f ps at SS" \
+      [dict get $band_tags $band_corner] $top_min $top_max $lane_min $lane_max \
+      [expr { max($top_max, $lane_max) - min($top_min, $lane_min) }] $need $room]
+    set lower [expr { max($lower, $need) }]
+    set upper [expr { min($upper, $room) }]
+  }
+  if { $lower > $upper } {
+    utl::warn FLW 993 [format "core_clk band: the top's registers want at least %.1f ps and at most %.1f ps at SS, so both margins are shared" $lower $upper]
+  }
+  set wanted [expr { $lower > 0.0 ? ($lower + $upper) / 2.0 : 0.0 }]
+
+  # The buffers go in front of the chain's first buffer, so that the chain's last buffer still
+  # drives the tree and each new buffer drives a short net to the next.
+  set first [$block findInst core_clk_tree_delay0]
+  if { $first == "NULL" } {
+    utl::error FLW 993 "core_clk_tree_delay0 not found: the top's tree has no delay chain to lengthen"
+  }
+  set load [$first findITerm A]
+  # The session times shift, where scan_clk drives the same chain, so the sinks are found in the
+  # database: the register clock pins below the chain's first buffer, through buffers (the
+  # registers behind clock gates, which OpenSTA leaves without an arrival in shift, are not).
+  set sinks {}
+  foreach net [register_leaf_nets [[$first findITerm Y] getNet]] {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] } {
+        lappend sinks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  utl::info FLW 993 "core_clk band: [llength $sinks] register clock pins below core_clk_tree_delay0"
+  lassign [$first getLocation] x y
+  set band_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+  set input_net [$load getNet]
+  set before [mean_arrival $sinks]
+  foreach cell $band_cells {
+    set name [unique_name $block core_clk_tree_align]
+    set output_net [add_buffer $cell $name $input_net $x [expr { $y - [$block micronsToDbu 0.27] }]]
+    move_loads [list $load] $output_net
+    dict set band_delay $cell [expr { [mean_arrival $sinks] - $before }]
+    move_loads [list $load] $input_net
+    odb::dbInst_destroy [$block findInst $name]
+    odb::dbNet_destroy $output_net
+  }
+  # sets of up to six buffers, a cell used more than once
+  proc cell_bags { cells size } {
+    if { $size == 0 || ![llength $cells] } {
+      return [list {}]
+    }
+    set bags [cell_bags [lrange $cells 1 end] $size]
+    foreach rest [cell_bags $cells [expr { $size - 1 }]] {
+      lappend bags [concat [list [lindex $cells 0]] $rest]
+    }
+    return $bags
+  }
+  set best {}
+  set best_error [expr { abs($wanted) }]
+  foreach cells [cell_bags $band_cells 6] {
+    set error [expr { abs($wanted - [::tcl::mathop::+ 0.0 {*}[lmap cell $cells { dict get $band_delay $cell }]]) }]
+    if { $error < $best_error - 0.1 } {
+      set best $cells
+      set best_error $error
+    }
+  }
+  set index 0
+  foreach cell $best {
+    set name [unique_name $block core_clk_tree_align]
+    move_loads [list $load] [add_buffer $cell $name [$load getNet] \
+      [expr { $x + round(($index % 8) * 0.6 * [$block getDbUnitsPerMicron]) }] \
+      [expr { $y - round((1 + $index / 8) * 0.27 * [$block getDbUnitsPerMicron]) }]]
+    incr index
+  }
+  utl::info FLW 993 [format "core_clk band: %.1f ps wanted at SS (%.1f to %.1f), %s added in front of core_clk_tree_delay0, %.1f ps by the estimate (the top's registers' mean %.1f ps before)" \
+    $wanted $lower $upper [expr { [llength $best] ? [join $best {, }] : {nothing} }] \
+    [expr { [mean_arrival $sinks] - $before }] $before]
+
+  # The ECO closes an alignment session with report_flat_gaps on flat_gaps of its new
+  # parasitics (flow/common/eco.tcl); in the band session both give the band instead.
+  proc flat_gaps { spef } {
+    return $spef
+  }
+  proc report_flat_gaps { label spef } {
+    report_band $label $spef
+  }
+  return
+}
 
 # buffers in front of each scan_clk pin from an earlier alignment, pin side first
 proc earlier_buffers { block lane } {

@@ -1,6 +1,8 @@
 # Arrival of each partition's clock ports at their first loads in shift, on the top's and the
 # partition's netlists and parasitics, as flat timing reads them (scripts/flat_read.tcl). Run by
-# the top's alignment.
+# the top's alignment. With PINS_BAND = 1 it gives instead the core_clk registers' latencies,
+# the top's own and each partition's, as flat timing reads its skew, under the constraints that
+# PINS_SDC names.
 
 source $::env(PROJECT_DIR)/scripts/flat_read.tcl
 set corner $::env(PINS_CORNER)
@@ -17,6 +19,18 @@ if { ![llength $lanes] } {
 
 set ::clock_tree_built 1
 read_sdc $::env(PINS_SDC)
+
+if { [info exists ::env(PINS_BAND)] && $::env(PINS_BAND) == 1 } {
+  set core [register_latencies core_clk [clock_dividers]]
+  foreach group [concat top $lanes] {
+    if { ![dict exists $core $group] } {
+      puts "PINS_ERROR no core_clk register in $group"
+      exit 1
+    }
+    puts [format "BAND %s %.2f %.2f %.2f %d" $group {*}[spread [dict get $core $group]]]
+  }
+  exit 0
+}
 
 # first loads, as the partition's views name them
 set channel [open $::env(PINS_PORTS)]
