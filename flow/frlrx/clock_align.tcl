@@ -103,7 +103,8 @@ set block [ord::get_db_block]
 # corner's need counts in SS picoseconds by the ratio of the top registers' mean arrivals. The
 # smallest delay brings the top's earliest register within 90 ps of the partitions' latest at
 # every corner; the largest keeps its latest register within 585 ps and within 90 ps of the
-# partitions' earliest; the session aims midway between the two.
+# partitions' earliest; the session aims midway between the two. Where the partitions' latest
+# register is itself too late, the partitions' spine loses delay first (spine trim, below).
 set band_margin 10.0
 set band_corners {slow typical fast}
 set band_tags { slow SS typical TT fast FF }
@@ -154,16 +155,61 @@ if { $corner eq "slow" } {
   set bands [dict create]
   foreach band_corner $band_corners {
     dict set bands $band_corner [flat_band [file rootname $input].spef $band_corner]
+    lassign [dict get $bands $band_corner] top_min top_max top_mean lane_min lane_max
+    utl::info FLW 993 [format "before alignment at %s: the top's registers %.1f to %.1f ps (mean %.1f), the partitions' %.1f to %.1f ps, through the hierarchy %.1f ps" \
+      [dict get $band_tags $band_corner] $top_min $top_max $top_mean $lane_min $lane_max \
+      [expr { max($top_max, $lane_max) - min($top_min, $lane_min) }]]
   }
   set slow_mean [lindex [dict get $bands slow] 2]
+
+  # spine trim
+  # The tree stage keeps the partition pins within the insertion limit by the view's latency
+  # (at most 269.4 ps at SS on run 028) where the partition's latest register is 316.9 ps after
+  # its pin, so its chain can leave the partitions' latest register at the limit (593.1 ps at
+  # SS on run 028). While that register is later than the limit less the margin at SS, the
+  # core_clk spine's delay chain loses its last buffers, fewest first, as the scan_clk spine's
+  # does below; the scan_clk ports then follow in the sessions at TT. The saving is read at SS
+  # and counts at the other corners by the ratio of the top registers' mean arrivals.
+  set lane_latest [lindex [dict get $bands slow] 4]
+  set spine_chain {}
+  for { set index 0 } { [$block findInst core_clk_spine_delay$index] != "NULL" } { incr index } {
+    lappend spine_chain [$block findInst core_clk_spine_delay$index]
+  }
+  set spine_root_input [[$block findInst core_clk_spine_root] findITerm A]
+  set spine_root_arrival [pin_arrival core_clk_spine_root/A]
+  set spine_trim 0
+  set spine_saving 0.0
+  while { $lane_latest - $spine_saving > 595.0 - $band_margin && $spine_trim < [llength $spine_chain] } {
+    incr spine_trim
+    set first [lindex $spine_chain end-[expr { $spine_trim - 1 }]]
+    set spine_saving [expr { $spine_root_arrival - [pin_arrival [$first getName]/A] }]
+  }
+  if { $spine_trim > 0 } {
+    set source_net [[[lindex $spine_chain end-[expr { $spine_trim - 1 }]] findITerm A] getNet]
+    foreach inst [lrange $spine_chain end-[expr { $spine_trim - 1 }] end] {
+      set output_net [[$inst findITerm Y] getNet]
+      utl::info FLW 993 "core_clk spine: [$inst getName] taken off"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+    }
+    $spine_root_input connect $source_net
+  }
+  utl::info FLW 993 [format "core_clk spine: %d of %d chain buffers taken off, partition pins %.1f ps earlier at SS" \
+    $spine_trim [llength $spine_chain] $spine_saving]
+  dict for {band_corner band} $bands {
+    lassign $band top_min top_max top_mean lane_min lane_max
+    set scale [expr { $top_mean / $slow_mean }]
+    dict set bands $band_corner [list $top_min $top_max $top_mean \
+      [expr { $lane_min - $spine_saving * $scale }] [expr { $lane_max - $spine_saving * $scale }]]
+  }
+
   dict for {band_corner band} $bands {
     lassign $band top_min top_max top_mean lane_min lane_max
     set ratio [expr { $slow_mean / $top_mean }]
     set need [expr { ($lane_max - (100.0 - $band_margin) - $top_min) * $ratio }]
     set room [expr { min((595.0 - $band_margin) - $top_max, $lane_min + (100.0 - $band_margin) - $top_max) * $ratio }]
-    utl::info FLW 993 [format "before alignment at %s: the top's registers %.1f to %.1f ps, the partitions' %.1f to %.1f ps, through the hierarchy %.1f ps; the top's registers want %.1f to %.1f ps at SS" \
-      [dict get $band_tags $band_corner] $top_min $top_max $lane_min $lane_max \
-      [expr { max($top_max, $lane_max) - min($top_min, $lane_min) }] $need $room]
+    utl::info FLW 993 [format "less the spine trim at %s: the partitions' %.1f to %.1f ps; the top's registers want %.1f to %.1f ps at SS" \
+      [dict get $band_tags $band_corner] $lane_min $lane_max $need $room]
     set lower [expr { max($lower, $need) }]
     set upper [expr { min($upper, $room) }]
   }
