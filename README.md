@@ -7,9 +7,9 @@ in four 256x128 SRAMs and regenerates 4:4:4 timing at four pixels per pixel cloc
 The design is specified in [doc/specification.rst](doc/specification.rst), its ports and registers in
 [doc/interface.rst](doc/interface.rst), and chip integration in [doc/integration.rst](doc/integration.rst).
 
-![routed top](runs/026-frlrx-routed.png)
+![routed top](runs/029-frlrx-routed.png)
 
-The picture shows the routed top of run 026 after its ECO: the eight partitions in the west column, the
+The picture shows the routed top of run 029 after its ECO: the eight partitions in the west column, the
 port-buffer strip along the west edge, and the two rate-buffer SRAM pairs in the east region.
 
 **Release 1.0 is not signed off.** Both levels pass their whole sign-off runs: the partition, rebuilt from its
@@ -27,6 +27,16 @@ to end in one session: its stages ran by their own targets, over two sessions fo
 
 Release 1.0 is commit 7c425b5 (tag `release-1.0`), cut from the final databases of runs 025 and 026, from which
 `make handoff` writes its views.
+
+Run 029 is one `make signoff` from an empty build folder on commit 49cb724, end to end in about five hours
+([runs/029-clean-checkout-signoff.rst](runs/029-clean-checkout-signoff.rst)). The partition is SIGNOFF PASS
+(setup +188.0 ps, hold +7.5 ps). The top is SIGNOFF FAIL on two items: hold -0.3 ps at FF in `func` on one
+endpoint, and two corner-spacing markers at one place on M2 and M3; setup +23.4 ps, hold buffers 7.19%. Flat
+timing on its final databases passes `shift` hold at every corner (+0.1 ps at FF, from -59.5 ps on run 026) and
+misses `core_clk` skew through the hierarchy (121.3 ps at SS against 100 ps), `func` setup at SS from
+`scan_in[3]` (-21.8 ps, cause not yet read) and `func` hold at FF (-0.3 ps). The top's ECO now opens with a
+session at SS that reads both `core_clk` bands flat and moves the top's own registers into the partitions' band
+(commits 674feb2 and e49b55b); it has not run yet. Each miss is in [signoff/pending](signoff/pending).
 
 Run 028 rebuilds both levels for the `shift` misses of flat timing. The partition keeps 33 / 37 / 45 ps of hold
 (FF / TT / SS) between its rx and core trees, for the derates of two clock spines at the top that share no path
