@@ -22,8 +22,8 @@ between a partition's rx and core trees), hold in func at FF (-9.1 ps, a `scan_o
 at SS). The causes are found: the partition is signed off with sign-off's BUFx2 driving its `scan_clk` port into a
 150 um wire, the top's twin clock spines route tens of picoseconds apart after being aligned by estimate, and the
 top's own tree leaves its north leaves latest. The planned `cfg_clk` lead of 100 to 150 ps holds at SS only. Each
-item is in [signoff/pending](signoff/pending) with its figure, cause and attempts. `make signoff` has not run end
-to end in one session: its stages ran by their own targets, over two sessions for runs 025 and 026.
+item is in [signoff/pending](signoff/pending) with its figure, cause and attempts. Release 1.0's stages ran by
+their own targets, over two sessions for runs 025 and 026; `make signoff` has since run end to end (run 029).
 
 Release 1.0 is commit 7c425b5 (tag `release-1.0`), cut from the final databases of runs 025 and 026, from which
 `make handoff` writes its views.
@@ -135,9 +135,9 @@ average about 10), against 75 minutes for the serial CI before it.
 | `make handoff` | the hand-off views of both levels from their final databases, with a manifest (`make handoff-broken` shows its checks failing) |
 | `make -C tests/unit survivors survivors-mutated` | the unit tests that kill the mutant survivors, on the RTL and on each mutated copy |
 
-`make signoff` has not yet run end to end in one go: started on an empty build folder (run 025), it stopped at the
-top's floorplan on a parallel-make fault that is mended, and its stages were run on by their own targets over two
-sessions. On this machine, with the partition's ECO and the top's stages side by side (runs 025 and 026): the
+`make signoff` ran end to end in one go from an empty build folder in about five hours in run 029 (commit
+49cb724, 09:12 to about 14:20 on an idle machine); run 025's start had stopped at the top's floorplan on a
+parallel-make fault that is mended. On this machine, with the partition's ECO and the top's stages side by side (runs 025 and 026): the
 partition from its sources to routed views about 1 hour (detailed route 29 minutes), its ECO 50 minutes and last
 route 29 minutes, its whole sign-off run 40 minutes at 4 cores; the top through its tree with hold repair about 45
 minutes, its detailed route 89 minutes, its ECO's twelve sessions about 55 minutes, its last route 91 minutes and
