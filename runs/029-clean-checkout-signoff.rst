@@ -32,8 +32,10 @@ strip, scan chains and their shift simulation, lockups, layers, VT mix, hold buf
 flat timing.
 
 Top's ECO: alignment session 1 took one buffer off the scan_clk spine's chain and put 19 in front
-of the ports; after session 2 every port was within 3.3 ps of its 21.6 ps lead at TT by the views.
-The last route took 30.4 min; an ECO round 3.0 to 3.6 min.
+of the ports; after session 2 every port's core_clk less scan_clk read 16.5 to 21.6 ps by the views
+against its 21.6 ps lead at TT (flat timing's reading of the ports after the sessions is in the logs and was
+not read for this record). The last route took 30.4 min; the two ECO rounds whose times were read took 3.0
+(func at SS after the last route) and 3.6 min (alignment at TT).
 
 Flat timing on the final databases (``make frlrx-flat``, sign-off's netlists and SPEF, the top's
 parasitics first):
