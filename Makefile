@@ -271,8 +271,9 @@ $(eval $(call report_rules,frlrx,1200))
 # each buffer counts against the top's 10% share. The typical corner reads the partition's
 # typical view.
 frlrx_eco := $(BUILD)/frlrx/results/asap7/frlrx/eco
-# A func session at SS follows the last route and mends what is still over a limit there, which
-# on run 026 was the divider's scan enable pin, 4.7 ps over the slew limit.
+# Func sessions at SS and FF follow the last route and mend what is still over a limit there:
+# on run 026 the divider's scan enable pin, 4.7 ps over the slew limit at SS, and on run 029 one
+# cfg_clk to core_clk hop, -0.3 ps of hold at FF, which the session at SS does not time.
 # Three alignment sessions come first. Each brings every partition's scan_clk port to its lead
 # over the partition's core_clk port in shift on the routed top (flow/frlrx/clock_align.tcl), at
 # TT, between the corners. Each later one mends what the one before it missed, since the edits
@@ -282,7 +283,7 @@ frlrx_eco := $(BUILD)/frlrx/results/asap7/frlrx/eco
 # band by delay buffers in front of the top's tree chain, from both bands read flat at each
 # corner: the tree stage's aim, by the partition view's latency and the placement estimate, left
 # them 126.1 ps apart through the hierarchy at SS on run 028.
-frlrx_eco_sessions := align:slow:0 align:typical:0 align:typical:0 align:typical:0 $(call eco_sessions,6,6) func:slow:6
+frlrx_eco_sessions := align:slow:0 align:typical:0 align:typical:0 align:typical:0 $(call eco_sessions,6,6) func:slow:6 func:fast:6
 frlrx_eco_typical := $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $$(PARTITION_DIR)/frl_lane_typical.lib
 .PHONY: frlrx-eco
 frlrx-eco: frlrx-finish
@@ -365,11 +366,17 @@ frlrx-final:
 	$(MAKE) --no-print-directory -j2 frl_lane-final-views frlrx-finish frlrx_partition=$(frl_lane_routed_views)
 	$(MAKE) --no-print-directory frlrx-eco frlrx_partition=$(frl_lane_routed_views) frlrx_eco_partition=$(frl_lane_handoff)
 
+# The partition's sign-off runs beside the top's ECO, and the top's beside the project's scripts.
 signoff:
-	$(MAKE) frlrx-final
+	$(MAKE) --no-print-directory frl_lane-routed-views
+	$(MAKE) --no-print-directory -j2 frl_lane-final-views frlrx-finish frlrx_partition=$(frl_lane_routed_views)
 	@failed=0; \
-	signoff run signoff/frl_lane.toml --out build/signoff/frl_lane || failed=1; \
-	signoff run signoff/frlrx.toml --out build/signoff/frlrx || failed=1; \
+	signoff run signoff/frl_lane.toml --out build/signoff/frl_lane --record -j 6 > build/signoff_frl_lane.log 2>&1 & lane=$$!; \
+	$(MAKE) --no-print-directory frlrx-eco frlrx_partition=$(frl_lane_routed_views) frlrx_eco_partition=$(frl_lane_handoff) || failed=1; \
+	wait $$lane || failed=1; \
+	tail -n 30 build/signoff_frl_lane.log; \
+	test $$failed = 0 || exit 1; \
+	signoff run signoff/frlrx.toml --out build/signoff/frlrx --record -j 10 > build/signoff_frlrx.log 2>&1 & top=$$!; \
 	$(MAKE) --no-print-directory frl_lane-closure || failed=1; \
 	$(PYTHON) scripts/check_floorplan.py frl_lane || failed=1; \
 	$(PYTHON) scripts/check_floorplan.py frlrx || failed=1; \
@@ -383,6 +390,8 @@ signoff:
 	$(PYTHON) scripts/scan_shift.py frl_lane --odb $(frl_lane_eco)/6_final.odb || failed=1; \
 	$(PYTHON) scripts/scan_shift.py frlrx --odb $(frlrx_eco)/6_final.odb --lane-odb $(frl_lane_eco)/6_final.odb || failed=1; \
 	$(MAKE) --no-print-directory frlrx-flat || failed=1; \
+	wait $$top || failed=1; \
+	tail -n 30 build/signoff_frlrx.log; \
 	test $$failed = 0
 
 # Hand-off of both levels, built from the final databases. A level's ECO runs only when its final
