@@ -1006,23 +1006,26 @@ buffer of the built tree, and every buffer of that tree is swapped to its
 SLVT cell of the same drive. The trunk is left out of the ``core_clk``
 balancing. A register more than 40 um from its leaf buffer moves to a copy
 of that buffer beside it, which keeps the clock pin's slew within its
-limit. The ``cfg_clk`` registers lead the ``core_clk`` registers by 125 ps
-where the insertion limit allows it with 20 ps to spare at SS, which the
-tree's delay chain enforces, and by more where it does not.
+limit. The ``cfg_clk`` registers lead the ``core_clk`` registers by at least
+125 ps at SS where the insertion limit allows it with 20 ps to spare, which
+the tree's delay chain enforces.
 
-The lead is set by the hold of the ``cfg_clk`` to ``core_clk`` hops, which
-grows by one picosecond of hold delay for each picosecond of lead, against
-the setup of the ``core_clk`` to ``cfg_clk`` hops, which loses the same.
-With the top's ``core_clk`` registers in the partitions' leaf band (about
-500 ps at SS) and ``cfg_clk`` within 420 ps, the lead cannot be much below
-100 ps, and 125 ps keeps it inside the planned 100 to 150 ps at SS. As
-built (run 026, flat timing on sign-off's netlists and parasitics, mid-point
-of early and late arrival) the ``cfg_clk`` registers arrive at 352.4 to
-393.7 ps at SS, 26 ps inside the limit, and lead the ``core_clk`` registers
-by 135.7 ps at SS, 96.5 ps at TT and 71.0 ps at FF on the means. The lead
-shrinks with the delays at the faster corners, below the planned range at
-TT and FF. The hold repair put 773 buffers on those hops, and sign-off's
-hold check passes on them at every corner in both modes (run 026).
+The lead is what the two trees' limits leave. The ``cfg_clk`` leaves must
+arrive within 420 ps, and the top's ``core_clk`` registers must sit inside
+the partitions' leaf band, which flat timing read at 537.5 to 593.1 ps at SS
+on run 028, later than the 500 ps that the plan assumed. The plan's lead of
+100 to 150 ps therefore cannot hold at SS together with the skew limit
+through the hierarchy. The lead costs one picosecond of hold delay on each
+``cfg_clk`` to ``core_clk`` hop for each picosecond, and the ``core_clk`` to
+``cfg_clk`` hops lose the same in setup. Both kinds of hop are timed at every
+corner, by sign-off with the partitions as views and by flat timing, and
+their hold buffers count against the top's hold-buffer budget. The lead is
+not held to a range of its own, and it shrinks with the delays at the faster
+corners. As built on run 029 (flat timing on sign-off's netlists and
+parasitics, mid-point of early and late arrival) it is 161.1 ps at SS,
+115.7 ps at TT and 86.7 ps at FF on the means, and sign-off's hold check
+passes on those hops at every corner in both modes.
+
 The crossings between ``cfg_clk`` and ``core_clk`` (the register bridge) are
 timed as synchronous paths with that offset and take hold delay where
 needed. ``rx_clk`` stays in its partition's west part and is kept short,
