@@ -115,11 +115,15 @@ Findings
      - low
      - ``cfg_clk`` as an early group from the spine's root, 100 to 150 ps
        ahead of ``core_clk``, with that offset budgeted on the crossings.
-     - flat timing script
-     - fails on the routed top (flat timing, run 016): ``cfg_clk`` reaches
-       its registers within 427.2 ps at SS and leads the top's ``core_clk``
-       registers by 93.1, 76.8 and 67.0 ps at SS, TT and FF on the means,
-       because the ``cfg_clk`` registers sit 220 um from the divider
+       The lead that the limits leave is larger at SS (see the
+       specification's clocking section), and it is reported, not judged.
+     - flat timing script, sign-off's hold and setup on the hops
+     - passes on the routed top (flat timing, run 030): ``cfg_clk`` reaches
+       its registers within 390.7 ps at SS and leads the ``core_clk``
+       registers by 150.8, 108.0 and 80.3 ps at SS, TT and FF on the means,
+       and ``func`` hold passes at every corner (+3.5 ps at FF, on one of
+       the hops). Run 016 had failed at
+       427.2 ps, with the ``cfg_clk`` registers 220 um from the divider
    * - DR11
      - Two 16.72 um SRAMs side by side with west pins put the east one's
        pins against the west one's body, and the 49 um region has no room

@@ -679,8 +679,11 @@ Known limits and estimates
        edge. Read correctly, run 028's top after its ECO's repair sessions
        and before its last route passes hold in ``func`` (+1.6 ps at FF)
        and misses hold in ``shift`` at FF (-8.1 ps) and ``core_clk`` skew
-       through the hierarchy (126.1 ps at SS). Flat timing on run 028's
-       final databases is not yet run.
+       through the hierarchy (126.1 ps at SS). On run 030, built after the
+       release with the top's registers moved into the partitions' band,
+       flat timing passes every figure but ``shift`` hold at FF, -0.8 ps
+       inside ``u_lane0`` between its rx and core trees; the hand-off views
+       of this release are not from that run.
    * - partition clock ports in ``shift``
      - The partition is signed off with a BUFx2 driving each clock port,
        under which its ``scan_clk`` edge reaches its first load ahead of
@@ -697,9 +700,10 @@ Known limits and estimates
        and reads ``func`` hold of -18.4 and -4.4 ps at SS and TT on run
        026. Sign-off, one corner a session, reads +24.3 and +12.7 ps.
    * - ``cfg_clk`` lead
-     - 135.7, 96.5 and 71.0 ps at SS, TT and FF against the planned 100 to
-       150 ps. The lead shrinks with the delays, and the hops' hold passes
-       at every corner in sign-off (run 026).
+     - 135.7, 96.5 and 71.0 ps at SS, TT and FF (run 026), and 150.8,
+       108.0 and 80.3 ps on run 030. The lead is what the two trees' limits
+       leave, not a target, and it shrinks with the delays. The hops' hold
+       passes at every corner in sign-off (run 026).
    * - top IR drop and power
      - The top's drop takes the partitions' and SRAMs' power as estimates,
        and the block's total power above adds two runs.

@@ -1021,10 +1021,11 @@ through the hierarchy. The lead costs one picosecond of hold delay on each
 corner, by sign-off with the partitions as views and by flat timing, and
 their hold buffers count against the top's hold-buffer budget. The lead is
 not held to a range of its own, and it shrinks with the delays at the faster
-corners. As built on run 029 (flat timing on sign-off's netlists and
-parasitics, mid-point of early and late arrival) it is 161.1 ps at SS,
-115.7 ps at TT and 86.7 ps at FF on the means, and sign-off's hold check
-passes on those hops at every corner in both modes.
+corners. As built on run 030 (flat timing on sign-off's netlists and
+parasitics, mid-point of early and late arrival) the ``cfg_clk`` registers
+arrive within 390.7 ps at SS, and the lead is 150.8 ps at SS, 108.0 ps at
+TT and 80.3 ps at FF on the means. Flat timing's worst ``func`` hold is
+positive at every corner, +3.5 ps at FF on one of those hops.
 
 The crossings between ``cfg_clk`` and ``core_clk`` (the register bridge) are
 timed as synchronous paths with that offset and take hold delay where

@@ -2,32 +2,32 @@ name,figure,value
 frl_lane,bench_lane_gbps,12.0032
 frl_lane,bench_port_mpixel_s,1188
 frl_lane,bench_rs_latency_cycles,12
-frl_lane,cell_area_um2,2933.5
+frl_lane,cell_area_um2,2931
 frl_lane,core_area_um2,6491.72
 frl_lane,die_area_um2,6491.72
 frl_lane,excepted_endpoints,102
 frl_lane,exceptions,8
-frl_lane,hold_slack_ns,0.00748
+frl_lane,hold_slack_ns,0.007477
 frl_lane,max_delays_ns,1
 frl_lane,period_ns,1
-frl_lane,power_mw,17.7589
-frl_lane,setup_slack_ns,0.187798
+frl_lane,power_mw,17.7568
+frl_lane,setup_slack_ns,0.188044
 frl_lane,synth_cells,20710
 frl_lane,timed_endpoints,8880
-frl_lane,wire_length_um,99453.7
+frl_lane,wire_length_um,97508.2
 frlrx,bench_lane_gbps,12.0032
 frlrx,bench_port_mpixel_s,1188
 frlrx,bench_rs_latency_cycles,12
-frlrx,cell_area_um2,5040.9
+frlrx,cell_area_um2,5050.28
 frlrx,core_area_um2,73339.2
 frlrx,die_area_um2,74442.6
 frlrx,excepted_endpoints,1298
 frlrx,exceptions,18
-frlrx,hold_slack_ns,0.00119
+frlrx,hold_slack_ns,0.003466
 frlrx,max_delays_ns,3.5
 frlrx,period_ns,1
-frlrx,power_mw,187.044
-frlrx,setup_slack_ns,0.036491
+frlrx,power_mw,187.212
+frlrx,setup_slack_ns,0.086875
 frlrx,synth_cells,25660
 frlrx,timed_endpoints,31124
-frlrx,wire_length_um,241355
+frlrx,wire_length_um,240677
