@@ -49,7 +49,7 @@ first two and put buffers in front of the early ports; after the third every par
 the 21.6 ps lead that the partition's views give.
 
 The twelve repair sessions then put 300 hold buffers in at FF in ``shift`` and 185 at FF in
-``func`` (the band's move costs hold on the hops into the top's registers), and the rest passed
+``func``, and the rest passed
 unchanged or nearly so; setup read +87.8 ps at SS in ``func`` by the ECO's own timing. The last
 route stopped twice on a pin without access (DRT-1231: ``u_port1.u_parser.packet_pixels[95]``'s
 scan enable, then ``lane_data_q[184]``'s data input) and routed clean on its third attempt, which
@@ -175,7 +175,9 @@ Not checked
 -----------
 
 The hold between each partition's trees in the other direction (core tree into rx tree) was not
-read for this record: a probe of both directions per partition did not run to its end. The hand-off
+read for this record: a probe of both directions per partition did not run to its end (it took
+1,358 registers of ``u_lane0`` for its rx tree, against 365 on ``rx_clk``, and OpenSTA then stopped
+on a segmentation fault). The hand-off
 views were not written from this run, so release 1.0's views stand. The func session at FF after
 the last route had nothing to mend, so this run does not show whether it would have caught run
 029's miss.
