@@ -174,10 +174,38 @@ buffers, the four-state reset check, the partition's closure report). ``make sig
 Not checked
 -----------
 
-The hold between each partition's trees in the other direction (core tree into rx tree) was not
-read for this record: a probe of both directions per partition did not run to its end (it took
-1,358 registers of ``u_lane0`` for its rx tree, against 365 on ``rx_clk``, and OpenSTA then stopped
-on a segmentation fault). The hand-off
+A probe after the run read hold at FF in ``shift`` on the final databases through flat timing's
+edit hook (a Tcl file outside the repository, not kept): for each partition it took the
+registers below the ``scan_clk`` port through buffers, 365 in each, and the worst hold at their
+data pins and at the data pins of the partition's other registers. Into the rx tree the worst is
++15.5 ps in every partition (the rx reset synchronizer). At the core tree's registers the worst
+is in each partition the ``u_count_cross`` request synchronizer, fed from the rx tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - worst hold at the core tree's data pins, FF, ``shift``
+     - -0.8
+     - -0.4
+     - +5.3
+     - +1.2
+     - +3.6
+     - +3.0
+     - +4.2
+     - +1.8
+
+Its first two versions took too many registers for the rx tree (through cells that are not
+clock buffers) and then stopped on a segmentation fault in OpenSTA's path search, so the figures
+above come from the pins' worst hold, not from paths of one direction alone. The hand-off
 views were not written from this run, so release 1.0's views stand. The func session at FF after
 the last route had nothing to mend, so this run does not show whether it would have caught run
 029's miss.
@@ -185,6 +213,7 @@ the last route had nothing to mend, so this run does not show whether it would h
 Next
 ----
 
-Read the hold between each partition's trees in both directions at FF in ``shift``, and aim each
-``scan_clk`` port by what its hops need rather than by the partition's lead alone, or keep more
-hold between the partition's trees at FF than the 33 ps kept now.
+The hops into the rx tree have 15.5 ps at FF and the hops out of it -0.8 to +5.3 ps, so the
+``scan_clk`` ports can move later. The top's alignment sessions aim each port at the partition's
+lead; aiming them about 5 ps later than the lead at TT moves every rx tree later, within the
+margin of the hops into it. This needs the top's ECO again from its first session.
