@@ -1057,8 +1057,13 @@ top's ECO opens with three alignment sessions at TT on the routed top: each
 reads both ports' arrivals at their first loads on the top's and the
 partition's netlists and parasitics, takes buffers off the scan spine's
 delay chain while a ``scan_clk`` port is late, and puts a set of buffers in
-front of each early ``scan_clk`` pin, until every port is as near its lead
-as the smallest buffer's delay allows (about 11.5 ps at TT).
+front of each early ``scan_clk`` pin, until every port is as near its aim
+as the smallest buffer's delay allows (about 11.5 ps at TT). The aim is 5 ps
+later than the lead, because the hops from a partition's rx tree into its
+core tree have less hold than those the other way (-0.8 to +5.3 ps against
++15.5 ps at FF on run 030). One more such session follows the ECO's last
+route, which can route every net again and move the ports: on run 030 it
+left two ports 10 ps early.
 
 Below the ``scan_clk`` pin the two spines share no path, so timing across
 the hierarchy derates each on its own, about 10% of a pin's arrival between

@@ -116,13 +116,66 @@ first:
 Every flat figure passes except ``shift`` hold at FF, -0.8 ps inside ``u_lane0``
 (``u_count_cross.request_q`` into ``u_count_cross.u_request_sync.meta_q``, rx tree into core
 tree). In ``shift`` the partition's rx tree runs from its ``scan_clk`` port and its core tree from
-its ``core_clk`` port, which the top feeds from two spines that share no path below the
-``scan_clk`` root, so sign-off's 5% derates count in full on both spines' unshared length. The
-partition keeps 33 ps of hold at FF between its trees for that, and this hop in ``u_lane0`` uses
-all of it; the derates on each lane's spines were not read for this record. Its port was not the cause: after the
-last alignment session ``u_lane0``'s ``core_clk`` less ``scan_clk`` read 20.7 ps against its
-21.6 ps lead, which puts its rx tree 0.9 ps later and helps this hop. On run 029 the worst such hop
-was in ``u_lane7`` (+0.1 ps).
+its ``core_clk`` port, and the partition keeps 33 ps of hold at FF between its trees for the
+derates of the top's two spines. The alignment sessions had left every port within 3 ps of its
+lead, but the last route's third attempt took every signal wire off and routed the whole block
+again after them. Read flat at TT on the final database, ``core_clk`` less ``scan_clk`` is 31.9
+and 31.6 ps at ``u_lane0`` and ``u_lane1`` against the 21.6 ps lead (18.6 to 23.6 ps after the
+last alignment session), so their rx trees run about 10 ps early. The worst hold at each
+partition's core tree follows the ports' gaps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - ``core_clk`` less ``scan_clk`` at TT, final database (ps)
+     - 31.9
+     - 31.6
+     - 23.3
+     - 27.9
+     - 24.5
+     - 24.8
+     - 25.0
+     - 25.9
+   * - worst hold at the core tree's data pins, FF, ``shift`` (ps)
+     - -0.8
+     - -0.4
+     - +5.3
+     - +1.2
+     - +3.6
+     - +3.0
+     - +4.2
+     - +1.8
+
+The second row comes from a probe after the run through flat timing's edit hook (a Tcl file
+outside the repository, not kept), which took the 365 registers below each ``scan_clk`` port
+through buffers as the rx tree and read the worst hold at the data pins of the partition's other
+registers; in every partition it is the ``u_count_cross`` request synchronizer. Into the rx tree
+the worst is +15.5 ps in every partition (the rx reset synchronizer). Its first two versions took
+too many registers for the rx tree (through cells that are not clock buffers) and then stopped
+on a segmentation fault in OpenSTA's path search, so the figures are the pins' worst hold, not
+paths of one direction alone. On run 029 the worst such hop was in ``u_lane7`` (+0.1 ps).
+
+Trial after the run
+-------------------
+
+One alignment session at TT was run by hand on the final database (the ECO script of a510f68,
+``flow/frlrx/clock_align.tcl`` with each port aimed 5 ps later than its lead, since the hops into
+the rx tree have 15.5 ps). It took 3.5 min, routed 23 nets again with no router marker, and left
+every port 16.6 to 18.0 ps at its first loads against the 16.6 ps aim. Flat timing on its
+database, with the ECO's own extraction for the top in place of sign-off's, passes at every
+corner: ``shift`` hold +9.9 / +15.9 / +4.0 ps at SS / TT / FF, ``func`` hold +7.5 / +5.9 /
++3.5 ps, setup +73.8 ps, skew through the hierarchy 76.7 / 81.7 / 86.3 ps. The trial database had
+no sign-off run. The ECO now runs such a session after its last route, and the alignment aims 5 ps
+later than the lead (commit after this record); neither has run through ``make``.
 
 Sign-off
 --------
@@ -174,46 +227,12 @@ buffers, the four-state reset check, the partition's closure report). ``make sig
 Not checked
 -----------
 
-A probe after the run read hold at FF in ``shift`` on the final databases through flat timing's
-edit hook (a Tcl file outside the repository, not kept): for each partition it took the
-registers below the ``scan_clk`` port through buffers, 365 in each, and the worst hold at their
-data pins and at the data pins of the partition's other registers. Into the rx tree the worst is
-+15.5 ps in every partition (the rx reset synchronizer). At the core tree's registers the worst
-is in each partition the ``u_count_cross`` request synchronizer, fed from the rx tree:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Partition
-     - 0
-     - 1
-     - 2
-     - 3
-     - 4
-     - 5
-     - 6
-     - 7
-   * - worst hold at the core tree's data pins, FF, ``shift``
-     - -0.8
-     - -0.4
-     - +5.3
-     - +1.2
-     - +3.6
-     - +3.0
-     - +4.2
-     - +1.8
-
-Its first two versions took too many registers for the rx tree (through cells that are not
-clock buffers) and then stopped on a segmentation fault in OpenSTA's path search, so the figures
-above come from the pins' worst hold, not from paths of one direction alone. The hand-off
-views were not written from this run, so release 1.0's views stand. The func session at FF after
-the last route had nothing to mend, so this run does not show whether it would have caught run
-029's miss.
+The hand-off views were not written from this run, so release 1.0's views stand. The func
+session at FF after the last route had nothing to mend, so this run does not show whether it
+would have caught run 029's miss.
 
 Next
 ----
 
-The hops into the rx tree have 15.5 ps at FF and the hops out of it -0.8 to +5.3 ps, so the
-``scan_clk`` ports can move later. The top's alignment sessions aim each port at the partition's
-lead; aiming them about 5 ps later than the lead at TT moves every rx tree later, within the
-margin of the hops into it. This needs the top's ECO again from its first session.
+``make signoff`` again with the alignment session after the last route and the 5 ps aim, then
+the top's whole sign-off run and flat timing on its final databases.

@@ -82,11 +82,16 @@ proc flat_gaps { spef } {
 
 proc report_flat_gaps { label gaps } {
   dict for {lane gap} $gaps {
-    utl::info FLW 996 [format "%s: %s core_clk less scan_clk %.1f ps at the first loads, lead %.1f ps" $label $lane $gap $::lead]
+    utl::info FLW 996 [format "%s: %s core_clk less scan_clk %.1f ps at the first loads, aim %.1f ps" $label $lane $gap $::lead]
   }
 }
-set lead [expr { [dict get $port_delays core_clk] - [dict get $port_delays scan_clk] }]
-utl::info FLW 996 [format "the partitions' sign-off leads each scan_clk port by %.1f ps at %s" $lead $corner]
+# Each scan_clk port is aimed 5 ps later than the partition's lead. On run 030, aimed at the lead,
+# the hops from each partition's rx tree into its core tree read -0.8 to +5.3 ps of hold at FF in
+# shift by flat timing, and those into the rx tree +15.5 ps, so the rx tree can move later.
+set rx_later 5.0
+set lead [expr { [dict get $port_delays core_clk] - [dict get $port_delays scan_clk] - $rx_later }]
+utl::info FLW 996 [format "the partitions' sign-off leads each scan_clk port by %.1f ps at %s, aimed at %.1f ps" \
+  [expr { $lead + $rx_later }] $corner $lead]
 
 report_pin_gaps "before alignment"
 set block [ord::get_db_block]
