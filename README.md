@@ -21,7 +21,10 @@ one figure: hold in `shift` at FF, -0.8 ps on one hop inside `u_lane0` from its 
 Every other flat figure passes, `core_clk` skew through the hierarchy included (76.7 / 81.9 / 86.4 ps at SS /
 TT / FF against 100 ps, from 121.3 ps at SS on run 029). The skew was mended by a session at the start of the
 top's ECO that reads both `core_clk` bands flat and moves the top's own registers into the partitions' band.
-The open item, its cause and the attempts made on it are in [signoff/pending](signoff/pending).
+Its cause is the ECO's last route, which routed every net again after the alignment of the partitions'
+`scan_clk` ports and left two of them 10 ps early. The ECO now aligns them once more after its last route; a
+trial of that session on run 030's final database passed flat timing at every corner, and it has not yet run
+through `make signoff`. The open item and the attempts made on it are in [signoff/pending](signoff/pending).
 
 Release 1.0 is commit 7c425b5 (tag `release-1.0`), cut from the final databases of runs 025 and 026, from which
 `make handoff` writes its views. Both of those levels passed their whole sign-off runs, and flat timing on them
