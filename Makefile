@@ -285,8 +285,8 @@ frlrx_eco := $(BUILD)/frlrx/results/asap7/frlrx/eco
 # them 126.1 ps apart through the hierarchy at SS on run 028. One more alignment session at TT
 # follows the last route: on run 030 the last route's third attempt routed every net again and
 # left two scan_clk ports 10 ps early against their aim, and hold inside u_lane0 at -0.8 ps at FF.
-frlrx_eco_sessions := align:slow:0 align:typical:0 align:typical:0 align:typical:0 \
-  $(subst route:slow:0,route:slow:0 align:typical:0,$(call eco_sessions,6,6)) func:slow:6 func:fast:6
+frlrx_eco_sessions := align:slow:0 align:typical:0 align:typical:0 align:typical:0 $(call eco_sessions,6,6) \
+  align:typical:0 func:slow:6 func:fast:6
 frlrx_eco_typical := $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $$(PARTITION_DIR)/frl_lane_typical.lib
 .PHONY: frlrx-eco
 frlrx-eco: frlrx-finish
