@@ -82,16 +82,15 @@ proc flat_gaps { spef } {
 
 proc report_flat_gaps { label gaps } {
   dict for {lane gap} $gaps {
-    utl::info FLW 996 [format "%s: %s core_clk less scan_clk %.1f ps at the first loads, aim %.1f ps" $label $lane $gap $::lead]
+    utl::info FLW 996 [format "%s: %s core_clk less scan_clk %.1f ps at the first loads, aim %.1f ps" $label $lane $gap $::aim]
   }
 }
 # Each scan_clk port is aimed 5 ps later than the partition's lead. On run 030, aimed at the lead,
 # the hops from each partition's rx tree into its core tree read -0.8 to +5.3 ps of hold at FF in
 # shift by flat timing, and those into the rx tree +15.5 ps, so the rx tree can move later.
-set rx_later 5.0
-set lead [expr { [dict get $port_delays core_clk] - [dict get $port_delays scan_clk] - $rx_later }]
-utl::info FLW 996 [format "the partitions' sign-off leads each scan_clk port by %.1f ps at %s, aimed at %.1f ps" \
-  [expr { $lead + $rx_later }] $corner $lead]
+set lead [expr { [dict get $port_delays core_clk] - [dict get $port_delays scan_clk] }]
+set aim [expr { $lead - 5.0 }]
+utl::info FLW 996 [format "the partitions' sign-off leads each scan_clk port by %.1f ps at %s, aimed at %.1f ps" $lead $corner $aim]
 
 report_pin_gaps "before alignment"
 set block [ord::get_db_block]
@@ -323,7 +322,7 @@ set latest [tcl::mathfunc::min {*}[dict values $gaps]]
 # chain trim
 # Taking off the last m buffers of the chain moves every scan_clk pin earlier by the arrival at
 # the spine's root less the arrival at the input of the first buffer taken off. The fewest that
-# bring the latest pin to its lead, within the tolerance, are taken off.
+# bring the latest pin to its aim, within the tolerance, are taken off.
 set chain {}
 for { set index 0 } { [$block findInst scan_clk_spine_delay$index] != "NULL" } { incr index } {
   lappend chain [$block findInst scan_clk_spine_delay$index]
@@ -332,7 +331,7 @@ set root_input [[$block findInst scan_clk_spine_root] findITerm A]
 set root_arrival [pin_arrival scan_clk_spine_root/A]
 set trim 0
 set saving 0.0
-while { $latest + $saving < $lead - $align_tolerance && $trim < [llength $chain] } {
+while { $latest + $saving < $aim - $align_tolerance && $trim < [llength $chain] } {
   incr trim
   set first [lindex $chain end-[expr { $trim - 1 }]]
   set saving [expr { $root_arrival - [pin_arrival [$first getName]/A] }]
@@ -348,8 +347,8 @@ if { $trim > 0 } {
   $root_input connect $source_net
 }
 utl::info FLW 997 [format "scan_clk spine: %d of %d chain buffers taken off, pins %.1f ps earlier" $trim [llength $chain] $saving]
-if { $latest + $saving < $lead - $align_tolerance } {
-  utl::warn FLW 997 [format "scan_clk spine: the latest scan_clk pin stays %.1f ps short of its lead" [expr { $lead - $latest - $saving }]]
+if { $latest + $saving < $aim - $align_tolerance } {
+  utl::warn FLW 997 [format "scan_clk spine: the latest scan_clk pin stays %.1f ps short of its aim" [expr { $aim - $latest - $saving }]]
 }
 
 # pin buffers
@@ -370,7 +369,7 @@ proc cell_sets { cells size } {
 
 set added 0
 dict for {lane gap} $gaps {
-  set remaining [expr { $gap + $saving - $lead }]
+  set remaining [expr { $gap + $saving - $aim }]
   set pin [$block findITerm $lane/scan_clk]
   set box [$pin getBBox]
   set x [expr { [$box xMax] + [$block micronsToDbu 1.0] }]
@@ -413,7 +412,7 @@ dict for {lane gap} $gaps {
     move_loads [list $pin] [add_buffer $cell $name [$pin getNet] $x $y]
     incr added
   }
-  utl::info FLW 998 [format "%s/scan_clk: %.1f ps of delay wanted for its lead, %s added, %.1f ps left" $lane $remaining \
+  utl::info FLW 998 [format "%s/scan_clk: %.1f ps of delay wanted for its aim, %s added, %.1f ps left" $lane $remaining \
     [expr { [llength $best] ? [join $best {, }] : {nothing} }] [expr { $remaining - [::tcl::mathop::+ 0.0 {*}[lmap cell $best { dict get $cell_delay $cell }]] }]]
 }
 utl::info FLW 998 "scan_clk pins: $added buffers added"
