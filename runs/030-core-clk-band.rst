@@ -175,7 +175,8 @@ database, with the ECO's own extraction for the top in place of sign-off's, pass
 corner: ``shift`` hold +9.9 / +15.9 / +4.0 ps at SS / TT / FF, ``func`` hold +7.5 / +5.9 /
 +3.5 ps, setup +73.8 ps, skew through the hierarchy 76.7 / 81.7 / 86.3 ps. The trial database had
 no sign-off run. The ECO now runs such a session after its last route, and the alignment aims 5 ps
-later than the lead (commit db8b5ba); neither has run through ``make``.
+later than the lead (commit db8b5ba, restated in ecf3a51 and 090368d with the same session list
+and the same alignment lines on this database); neither has run through ``make``.
 
 Sign-off
 --------

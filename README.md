@@ -21,8 +21,9 @@ one figure: hold in `shift` at FF, -0.8 ps on one hop inside `u_lane0` from its 
 Every other flat figure passes, `core_clk` skew through the hierarchy included (76.7 / 81.9 / 86.4 ps at SS /
 TT / FF against 100 ps, from 121.3 ps at SS on run 029). The skew was mended by a session at the start of the
 top's ECO that reads both `core_clk` bands flat and moves the top's own registers into the partitions' band.
-Its cause is the ECO's last route, which routed every net again after the alignment of the partitions'
-`scan_clk` ports and left two of them 10 ps early. The ECO now aligns them once more after its last route; a
+The `shift` miss comes from the ECO's last route, which routed every net again after the alignment of the
+partitions' `scan_clk` ports and left two of them 10 ps early. The ECO now aligns them once more after its last
+route, each 5 ps later than the partition's lead (commits db8b5ba, ecf3a51 and 090368d); a
 trial of that session on run 030's final database passed flat timing at every corner, and it has not yet run
 through `make signoff`. The open item and the attempts made on it are in [signoff/pending](signoff/pending).
 
