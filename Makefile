@@ -285,8 +285,11 @@ frlrx_eco := $(BUILD)/frlrx/results/asap7/frlrx/eco
 # them 126.1 ps apart through the hierarchy at SS on run 028. One more alignment session at TT
 # follows the last route: on run 030 the last route's third attempt routed every net again and
 # left two scan_clk ports 10 ps early against their aim, and hold inside u_lane0 at -0.8 ps at FF.
+# Shift sessions at each corner follow it, since its buffers move the partitions' scan_clk pins
+# after every shift repair: on run 031 one buffer put u_lane1's pin 9 ps past its aim, and the
+# lane inputs into it read -3.7 ps of hold at FF in shift by sign-off.
 frlrx_eco_sessions := align:slow:0 align:typical:0 align:typical:0 align:typical:0 $(call eco_sessions,6,6) \
-  align:typical:0 func:slow:6 func:fast:6
+  align:typical:0 shift:fast:6 shift:typical:6 shift:slow:6 func:slow:6 func:fast:6
 frlrx_eco_typical := $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $$(PARTITION_DIR)/frl_lane_typical.lib
 .PHONY: frlrx-eco
 frlrx-eco: frlrx-finish
