@@ -6,7 +6,7 @@ The architecture was reviewed twice before design work, and once more after
 the first full pass to GDS. Each finding was shown with a failing case, and
 the specification carries every fix. The first review gave DR1 to DR11, the
 second R2-1 to R2-5, and the review of the changes after the first full pass
-DR12 to DR15. Rows I-1 to I-17 are faults found later by synthesis, the
+DR12 to DR15. Rows I-1 to I-18 are faults found later by synthesis, the
 floorplan, the flow, the testbench and sign-off, kept in the same form.
 
 A status of "passes" for a testbench run means that the run passes on RTL at
@@ -483,6 +483,19 @@ Findings
      - read both ways on the same database (run 028's record): the
        partitions' latest ``core_clk`` register 30 ps later at SS, shift
        hold -8.1 ps at FF against +6.3 ps, func hold +1.6 ps against -2.3 ps
+   * - I-18
+     - The alignment of the partitions' ``scan_clk`` ports after the ECO's
+       last route moves their clock after every ``shift`` repair, and the
+       smallest buffer (about 10 ps at TT) can overshoot a small wanted
+       delay. Hold at the lane inputs, timed by the partition's fast view
+       against its ``scan_clk`` pin, then loses what the port moved late.
+     - medium
+     - Repair hold in ``shift`` at FF, TT and SS after that alignment.
+     - the top's whole sign-off run, hold in ``shift`` at FF
+     - fails on run 031: -3.7 ps from ``rx_data1[17]`` into ``u_lane1``,
+       whose port read 7.4 ps against its 16.6 ps aim after one BUFx2 for
+       5.5 ps wanted. Passes on run 032, with three shift sessions after the
+       alignment: +6.2 ps at FF in ``shift`` by sign-off
 
 Tests and runs
 ==============

@@ -682,8 +682,11 @@ Known limits and estimates
        through the hierarchy (126.1 ps at SS). On run 030, built after the
        release with the top's registers moved into the partitions' band,
        flat timing passes every figure but ``shift`` hold at FF, -0.8 ps
-       inside ``u_lane0`` between its rx and core trees; the hand-off views
-       of this release are not from that run.
+       inside ``u_lane0`` between its rx and core trees. On run 032, with
+       the ``scan_clk`` ports aligned again after the ECO's last route and
+       hold repaired in ``shift`` after that, flat timing passes every
+       figure at every corner. The hand-off views of this release are not
+       from those runs.
    * - partition clock ports in ``shift``
      - The partition is signed off with a BUFx2 driving each clock port,
        under which its ``scan_clk`` edge reaches its first load ahead of

@@ -1063,7 +1063,11 @@ later than the lead, because the hops from a partition's rx tree into its
 core tree have less hold than those the other way (-0.8 to +5.3 ps against
 +15.5 ps at FF on run 030). One more such session follows the ECO's last
 route, which can route every net again and move the ports: on run 030 it
-left two ports 10 ps early.
+left two ports 10 ps early. Hold repair in ``shift`` at FF, TT and SS
+follows that session, because its buffers move the ports after every
+earlier repair: on run 031 one buffer of about 10 ps, where 5.5 ps was
+wanted, put ``u_lane1``'s port 9 ps past its aim, and its lane inputs lost
+3.7 ps of hold at FF against the partition's fast view.
 
 Below the ``scan_clk`` pin the two spines share no path, so timing across
 the hierarchy derates each on its own, about 10% of a pin's arrival between

@@ -29,3 +29,5 @@ run,level,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area 
 028,frl_lane and frlrx,"partition: ECO with hold kept between its trees, last route (0 markers), views; whole sign-off SIGNOFF PASS. Top: tree stage, route (0 markers), three alignment sessions and the ECO's repair sessions; last route, flat timing on the final database and whole sign-off not yet run",+187.8 (partition sign-off func SS),0,"+7.5 FF (partition sign-off); top's ECO database before its last route by flat timing with the top's parasitics first: shift -8.1 FF, func +1.6 FF",0,0,"partition 2,934 um2 of cells, of which 112 um2 hold buffers (3.81%); 53.6%",d33ea44 (partition sign-off)
 029,frl_lane and frlrx,"make signoff from an empty build folder: both levels to GDS with every ECO; partition SIGNOFF PASS; top SIGNOFF FAIL (hold -0.3 ps FF on one endpoint, 2 corner-spacing markers); flat timing misses core_clk skew, func setup at SS from scan_in[3], func hold -0.3 ps FF; shift hold passes",+23.4 (top sign-off func SS); +188.0 (partition),0,-0.3 FF func (top sign-off and flat); shift +0.1 FF (flat),0,"2 (top, corner spacing)","top 5,039 um2 of cells, hold buffers 7.19%; partition 2,931 um2, hold buffers 3.82%",49cb724
 030,frl_lane and frlrx,"make signoff from an empty build folder with the core_clk band session: both levels to GDS with every ECO; partition and top SIGNOFF PASS (recorded in runs/signoff.csv); flat timing passes core_clk skew (76.7 ps at SS), insertion, func setup and hold, and misses shift hold at FF by 0.8 ps in u_lane0",+86.9 (top sign-off func SS); +188.0 (partition),0,"+3.5 FF (top sign-off); +7.5 (partition); shift -0.8 FF (flat)",0,0,"top 5,050 um2 of cells, hold buffers 7.40%; partition 2,931 um2, hold buffers 3.82%",a510f68
+031,frl_lane and frlrx,"make signoff from an empty build folder with the scan_clk alignment after the last route: both levels to GDS with every ECO; partition SIGNOFF PASS; top SIGNOFF FAIL on hold in shift at FF (-3.7 ps, lane inputs into u_lane1, whose port the alignment put 9 ps past its aim); flat timing passes every figure",+84.6 (top sign-off func SS); +188.0 (partition),0,"-3.7 FF shift (top sign-off); flat +5.8 FF shift, +1.6 FF func",0,0,"top 5,062 um2 of cells, hold buffers 7.62%; partition 2,931 um2, hold buffers 3.82%",094c315
+032,frlrx,"make signoff on run 031's build with shift sessions after the last alignment (ECO resumed from that session): partition SIGNOFF PASS; top SIGNOFF FAIL on one M2 corner-spacing marker (routing and drc), every other check passes; flat timing passes every figure",+84.6 (top sign-off func SS); +188.0 (partition),0,"+3.2 FF func (top sign-off); flat +6.2 FF shift, +3.2 FF func",0,"1 (top, M2 corner spacing)","top 5,068 um2 of cells, hold buffers 7.72%; partition 2,931 um2, hold buffers 3.82%",fa0a5d7

@@ -18,16 +18,16 @@ frl_lane,wire_length_um,97508.2
 frlrx,bench_lane_gbps,12.0032
 frlrx,bench_port_mpixel_s,1188
 frlrx,bench_rs_latency_cycles,12
-frlrx,cell_area_um2,5050.28
+frlrx,cell_area_um2,5067.47
 frlrx,core_area_um2,73339.2
 frlrx,die_area_um2,74442.6
 frlrx,excepted_endpoints,1298
 frlrx,exceptions,18
-frlrx,hold_slack_ns,0.003466
+frlrx,hold_slack_ns,0.003234
 frlrx,max_delays_ns,3.5
 frlrx,period_ns,1
-frlrx,power_mw,187.212
-frlrx,setup_slack_ns,0.086875
+frlrx,power_mw,187.226
+frlrx,setup_slack_ns,0.084609
 frlrx,synth_cells,25660
 frlrx,timed_endpoints,31124
-frlrx,wire_length_um,240677
+frlrx,wire_length_um,240701

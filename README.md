@@ -7,30 +7,30 @@ in four 256x128 SRAMs and regenerates 4:4:4 timing at four pixels per pixel cloc
 The design is specified in [doc/specification.rst](doc/specification.rst), its ports and registers in
 [doc/interface.rst](doc/interface.rst), and chip integration in [doc/integration.rst](doc/integration.rst).
 
-![routed top](runs/030-frlrx-routed.png)
+![routed top](runs/032-frlrx-routed.png)
 
-The picture shows the routed top of run 030 after its ECO: the eight partitions in the west column, the
+The picture shows the routed top of run 032 after its ECO: the eight partitions in the west column, the
 port-buffer strip along the west edge, and the two rate-buffer SRAM pairs in the east region.
 
-**The design is not signed off.** Run 030, one `make signoff` from an empty build folder on commit a510f68
-([runs/030-core-clk-band.rst](runs/030-core-clk-band.rst)), gives SIGNOFF PASS at both levels: the partition
-with setup +188.0 ps at SS and hold +7.5 ps, the top with setup +86.9 ps at SS, hold +3.5 ps, no routing or DRC
-marker and hold buffers at 7.40% of cell area. Both runs are recorded in [runs/signoff.csv](runs/signoff.csv).
-The project's own scripts pass on both final databases except flat timing across the hierarchy, which misses
-one figure: hold in `shift` at FF, -0.8 ps on one hop inside `u_lane0` from its rx tree into its core tree.
-Every other flat figure passes, `core_clk` skew through the hierarchy included (76.7 / 81.9 / 86.4 ps at SS /
-TT / FF against 100 ps, from 121.3 ps at SS on run 029). The skew was mended by a session at the start of the
-top's ECO that reads both `core_clk` bands flat and moves the top's own registers into the partitions' band.
-The `shift` miss comes from the ECO's last route, which routed every net again after the alignment of the
-partitions' `scan_clk` ports and left two of them 10 ps early. The ECO now aligns them once more after its last
-route, each 5 ps later than the partition's lead (commits db8b5ba, ecf3a51 and 090368d); a
-trial of that session on run 030's final database passed flat timing at every corner, and it has not yet run
-through `make signoff`. The open item and the attempts made on it are in [signoff/pending](signoff/pending).
+**The design is not signed off.** The last `make signoff`, run 032 on commit fa0a5d7
+([runs/032-shift-after-alignment.rst](runs/032-shift-after-alignment.rst)), resumed the top's ECO on the build
+folder of run 031, which had started from an empty build folder on commit 094c315
+([runs/031-post-route-alignment.rst](runs/031-post-route-alignment.rst)). The partition gives SIGNOFF PASS. The
+top gives SIGNOFF FAIL on one corner-spacing marker on M2, read by both the routing and the DRC check, and every
+other check of the top passes: setup +84.6 ps at SS, hold +3.2 ps (the worst over both modes and every corner),
+hold buffers 7.72% of cell area. Flat timing across the hierarchy passes every figure at every corner for the
+first time (hold in `shift` +8.9 / +14.5 / +6.2 ps and in `func` +8.1 / +6.6 / +3.2 ps at SS / TT / FF, setup
++74.3 ps, `core_clk` skew through the hierarchy 75.1 / 80.5 / 85.4 ps), and so do the project's other scripts.
+The marker comes from the ECO's sessions after its last route, which route with the other nets held as fixed
+wiring, where the router checks no corner spacing. Run 030 gave SIGNOFF PASS at both levels and missed only
+flat timing's `shift` hold at FF (-0.8 ps); runs 031 and 032 mended that with an alignment of the partitions'
+`scan_clk` ports after the last route and hold repair in `shift` after it. The open items and the next step
+are in [signoff/pending](signoff/pending).
 
 Release 1.0 is commit 7c425b5 (tag `release-1.0`), cut from the final databases of runs 025 and 026, from which
 `make handoff` writes its views. Both of those levels passed their whole sign-off runs, and flat timing on them
 missed hold in `shift` inside the partitions (-59.5 ps at FF), hold in `func` at FF and `core_clk` skew. The
-hand-off views have not been written from run 030.
+hand-off views have not been written from runs 030 to 032.
 
 RTL freeze is declared on the RTL of commit 5fa8db8, which `rtl/` has kept since. The whole sign-off runs of both
 levels called for no change to the RTL: every miss since has been one of layout, clock structure, hold repair or
@@ -55,31 +55,31 @@ both levels' netlists and extracted parasitics.
 | Setup at SS, partition | no negative slack | +188.0 ps (sign-off) | run 030 |
 | Hold at SS / TT / FF, partition, func | no negative slack | +17.2 / +14.5 / +7.5 ps (flow's closure report on the final database); sign-off's worst hold over both modes and all corners +7.5 ps | run 030 |
 | Hold at SS / TT / FF, partition, shift | no negative slack | +34.6 / +19.4 / +7.5 ps (flow's closure report) | run 030 |
-| Setup at SS, top | no negative slack | +86.9 ps in func (sign-off), +74.2 ps by flat timing | run 030 |
-| Hold, top | no negative slack | +3.5 ps, the worst over both modes and every corner (sign-off, partitions by their views); flat timing: func +7.5 / +5.9 / +3.5 ps, shift +9.9 / +15.9 / **-0.8 ps** at SS / TT / FF (the miss inside `u_lane0`) | run 030 |
+| Setup at SS, top | no negative slack | +84.6 ps in func (sign-off), +74.3 ps by flat timing | run 032 |
+| Hold, top | no negative slack | +3.2 ps, the worst over both modes and every corner (sign-off, partitions by their views: func +8.1 / +6.6 / +3.2 ps, shift +8.9 / +11.5 / +6.2 ps at SS / TT / FF); flat timing: func +8.1 / +6.6 / +3.2 ps, shift +8.9 / +14.5 / +6.2 ps | run 032 |
 | Hold buffers, partition | at most 8% of cell area | 3.82% (1,440 cells, 111.9 um2) | run 030 |
-| Hold buffers, top | at most 10% of cell area | 7.40% (4,924 cells, 373.7 um2: 4,419 BUFx2 and 505 HB4xp67 delay cells) | run 030 |
+| Hold buffers, top | at most 10% of cell area | 7.72% (5,094 cells, 391.0 um2: 4,419 BUFx2 and 675 HB4xp67 delay cells) | run 032 |
 | core_clk skew inside the partition | 60 ps share (80 ps per domain) | 49.0 ps at SS, 46.1 at TT, 48.7 at FF | run 030 |
 | core_clk insertion inside the partition | at most 350 ps | 314.8 ps at SS, 246.3 at TT, 208.6 at FF | run 030 |
-| Insertion top pin to leaf, skew through the hierarchy | 595 ps, 100 ps | 568.7 ps and 76.7 ps at SS (81.9 at TT, 86.4 at FF), flat timing on sign-off's netlists and SPEF; the top's own registers 76.7 / 71.2 / 68.7 ps against 80 ps | run 030 |
-| cfg_clk insertion | at most 420 ps | 390.7 ps at SS (29.3 ps to spare), leading the core_clk registers by 150.8 / 108.0 / 80.3 ps at SS / TT / FF on the means (flat timing, reported) | run 030 |
+| Insertion top pin to leaf, skew through the hierarchy | 595 ps, 100 ps | 567.7 ps and 75.1 ps at SS (80.5 at TT, 85.4 at FF), flat timing on sign-off's netlists and SPEF; the top's own registers 75.1 / 69.7 / 67.3 ps against 80 ps | run 032 |
+| cfg_clk insertion | at most 420 ps | 391.0 ps at SS (29.0 ps to spare), leading the core_clk registers by 150.0 / 107.4 / 80.0 ps at SS / TT / FF on the means (flat timing, reported) | run 032 |
 | SLVT share of cells | at most 28% | 11.0% partition, 4.3% top | run 030 |
 | Utilization | 54% partition, 52% top | partition 53.6% (floorplan check), top 50.7% (floorplan check, core less the partitions) | run 030 |
 | Top channels | at most 12 um | 12.000 um access strips, 9.059 um gaps, 2.430 um port-buffer strip | run 030 |
 | Static IR drop | 1% partition, 2% top | partition 0.53% on VDD and 0.49% on VSS; top 1.81% (sign-off, with the partitions' and SRAMs' power as estimates) | run 025, run 026 |
 | Routing layers | partition M1 to M6, top to M7 | partition M2 to M6 signals, M1 to M6 supply; top M2 to M7 signals, supply to M9 | run 030 |
 
-Hold buffers by cause (`scripts/hold_buffers.py`, both levels after their ECO, run 030):
+Hold buffers by cause (`scripts/hold_buffers.py`, both levels after their ECO, the partition of run 030 and the top of run 032):
 
 | Cause | Partition | Top |
 |---|---|---|
-| lane inputs into the elastic buffer | 362 | 119 |
-| core_clk across the partition boundary | 221 | 272 |
+| lane inputs into the elastic buffer | 362 | 280 |
+| core_clk across the partition boundary | 221 | 268 |
 | cfg_clk / core_clk hops | 0 | 941 |
 | scan hops between trees in shift | 10 | 25 |
-| data between two trees | 47 | 77 |
-| others (scan inputs and data within one tree, SRAM inputs, ports) | 800 | 3,490 |
-| all, share of cell area (budget) | 1,440, 3.82% (8%) | 4,924, 7.40% (10%) |
+| data between two trees | 47 | 78 |
+| others (scan inputs and data within one tree, SRAM inputs, ports) | 800 | 3,502 |
+| all, share of cell area (budget) | 1,440, 3.82% (8%) | 5,094, 7.72% (10%) |
 
 Open items, each with its figure and cause, are in [signoff/pending](signoff/pending).
 
