@@ -119,7 +119,9 @@ partition from its sources to routed views about 22 minutes (detailed route 12 m
 route 36 minutes beside the top's build; the top through its tree about 15 minutes and its detailed route 33
 minutes; the top's ECO 2 hours 18 minutes, of which the alignment sessions took 20 minutes, the last route 35.5
 minutes on its third attempt and the two attempts that stopped on a pin without access about 46 minutes; the
-top's whole sign-off run 32 minutes at 10 cores.
+top's whole sign-off run 32 minutes at 10 cores. Run 031, from an empty build folder, took 4 hours 23 minutes (the last route
+again stopped twice on a pin without access), and run 032, which resumed the top's ECO at its last alignment
+session, 39 minutes.
 
 | Folder | Contents |
 |---|---|
