@@ -126,9 +126,14 @@ partition's fast view, which sign-off times the top with, is at least 9.5 ps mor
 those paths. Sign-off's view is the one that integration receives, so the top is mended to it.
 
 Other figures of the top: setup +84.6 ps at SS, hold buffers 7.62% (5,044 cells; run 030 7.40%,
-since the earlier 5 ps aim put 420 hold buffers in at FF in ``shift`` where run 030 put 300), 187.2
-mW, no routing or DRC marker. The project's scripts other than flat timing passed on both final
-databases.
+where the repair session at FF in ``shift`` put 420 hold buffers in against run 030's 300; the
+5 ps aim of the earlier alignment sessions is the likely cause, not probed), 187.2
+mW, no routing or DRC marker. The project's other scripts passed on both final databases too.
+
+.. figure:: 031-frlrx-routed.png
+
+   The routed top of run 031 after its ECO, drawn after the run from its last session's database
+   (``6_eco_20_func_fast.odb``, which run 032 did not rewrite).
 
 Fix
 ---

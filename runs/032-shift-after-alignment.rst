@@ -86,8 +86,9 @@ Cause of the marker
 Both nets are driven by HB4xp67 hold buffers (``hold7957`` and ``hold8379``). A session routes
 the nets that it touched and holds every other net as fixed wiring, and the router checks no
 corner spacing between its own wires and held wiring; the ECO's last plain route exists to repair
-such markers. Four sessions now route after it (the alignment and shift at FF, TT and SS), against
-one in runs 026 and 030, which ended without a marker, and one in run 029, which left two.
+such markers. Three sessions routed after it here (the alignment, and shift at FF and SS; the
+others passed the database on unchanged), against one in runs 026 and 030, which ended without a
+marker, and one in run 029, which left two.
 
 .. figure:: 032-frlrx-routed.png
 
