@@ -124,7 +124,7 @@ frl_lane-eco: frl_lane-finish
 	    $(call orfs,frl_lane,finish) FLOW_VARIANT=eco run RUN_SCRIPT=$(frl_lane_eco)/eco_script.tcl \
 	      RUN_LOG_NAME_STEM=eco_$${number}_$$1_$$2_$$attempt CORNERS=$$2 TYPICAL_LIB_FILES='$(frl_lane_eco_typical)' \
 	      ECO_CROSS_HOLD_MARGIN='$(frl_lane_cross_hold)' \
-	      ECO_MODE=$$1 ECO_HOLD_MARGIN=$$3 ECO_ATTEMPT=$$attempt ECO_INPUT=$$input ECO_OUTPUT=$$output && break; \
+	      $${4:+DETAILED_ROUTE_END_ITERATION=$$4} ECO_MODE=$$1 ECO_HOLD_MARGIN=$$3 ECO_ATTEMPT=$$attempt ECO_INPUT=$$input ECO_OUTPUT=$$output && break; \
 	    test $$attempt = 1 -a -f $$blocked || test $$attempt = 2 -a $$1 = route || exit 1; \
 	  done; \
 	  test -f $$output || exit 1; \
@@ -288,8 +288,16 @@ frlrx_eco := $(BUILD)/frlrx/results/asap7/frlrx/eco
 # Shift sessions at each corner follow it, since its buffers move the partitions' scan_clk pins
 # after every shift repair: on run 031 one buffer put u_lane1's pin 9 ps past its aim, and the
 # lane inputs into it read -3.7 ps of hold at FF in shift by sign-off.
+# One more plain route of the whole top closes the ECO, since the sessions after the last route
+# hold every other net as fixed wiring and leave what the router does not check against it: on
+# run 032 three of them left one M2 corner-spacing marker, found by sign-off. It runs the router's
+# first two passes only (a fourth field of a session gives its DETAILED_ROUTE_END_ITERATION): the
+# third pass of a plain route of the routed top stopped on DRT-1231 in runs 030 and 031, and the
+# first two leave the routed nets in place but for the markers.
+# Sessions at FF in each mode follow it and mend hold below 2 ps, the sessions' agreement with
+# sign-off, so that they route nothing where nothing comes near a miss.
 frlrx_eco_sessions := align:slow:0 align:typical:0 align:typical:0 align:typical:0 $(call eco_sessions,6,6) \
-  align:typical:0 shift:fast:6 shift:typical:6 shift:slow:6 func:slow:6 func:fast:6
+  align:typical:0 shift:fast:6 shift:typical:6 shift:slow:6 func:slow:6 func:fast:6 route:slow:0:1 shift:fast:2 func:fast:2
 frlrx_eco_typical := $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $$(PARTITION_DIR)/frl_lane_typical.lib
 .PHONY: frlrx-eco
 frlrx-eco: frlrx-finish
@@ -309,7 +317,7 @@ frlrx-eco: frlrx-finish
 	      RUN_LOG_NAME_STEM=eco_$${number}_$$1_$$2_$$attempt CORNERS=$$2 TYPICAL_LIB_FILES='$(frlrx_eco_typical)' \
 	      ECO_RELEASE_PORTS='rx_data* rx_rst_n*' ECO_CLOCK_SLEW_PS=54 ECO_ALIGN_TCL=$(CURDIR)/flow/frlrx/clock_align.tcl \
 	      ECO_MIN_VIEWS=$(abspath $(frlrx_eco_partition))/frl_lane_$${2}_min.lib \
-	      ECO_MODE=$$1 ECO_HOLD_MARGIN=$$3 ECO_ATTEMPT=$$attempt ECO_INPUT=$$input ECO_OUTPUT=$$output && break; \
+	      $${4:+DETAILED_ROUTE_END_ITERATION=$$4} ECO_MODE=$$1 ECO_HOLD_MARGIN=$$3 ECO_ATTEMPT=$$attempt ECO_INPUT=$$input ECO_OUTPUT=$$output && break; \
 	    test $$attempt = 1 -a -f $$blocked || test $$attempt = 2 -a $$1 = route || exit 1; \
 	  done; \
 	  test -f $$output || exit 1; \
