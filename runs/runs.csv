@@ -31,3 +31,6 @@ run,level,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area 
 030,frl_lane and frlrx,"make signoff from an empty build folder with the core_clk band session: both levels to GDS with every ECO; partition and top SIGNOFF PASS (recorded in runs/signoff.csv); flat timing passes core_clk skew (76.7 ps at SS), insertion, func setup and hold, and misses shift hold at FF by 0.8 ps in u_lane0",+86.9 (top sign-off func SS); +188.0 (partition),0,"+3.5 FF (top sign-off); +7.5 (partition); shift -0.8 FF (flat)",0,0,"top 5,050 um2 of cells, hold buffers 7.40%; partition 2,931 um2, hold buffers 3.82%",a510f68
 031,frl_lane and frlrx,"make signoff from an empty build folder with the scan_clk alignment after the last route: both levels to GDS with every ECO; partition SIGNOFF PASS; top SIGNOFF FAIL on hold in shift at FF (-3.7 ps, lane inputs into u_lane1, whose port the alignment put 9 ps past its aim); flat timing passes every figure",+84.6 (top sign-off func SS); +188.0 (partition),0,"-3.7 FF shift (top sign-off); flat +5.8 FF shift, +1.6 FF func",0,0,"top 5,062 um2 of cells, hold buffers 7.62%; partition 2,931 um2, hold buffers 3.82%",094c315
 032,frlrx,"make signoff on run 031's build with shift sessions after the last alignment (ECO resumed from that session): partition SIGNOFF PASS; top SIGNOFF FAIL on one M2 corner-spacing marker (routing and drc), every other check passes; flat timing passes every figure",+84.6 (top sign-off func SS); +188.0 (partition),0,"+3.2 FF func (top sign-off); flat +6.2 FF shift, +3.2 FF func",0,"1 (top, M2 corner spacing)","top 5,068 um2 of cells, hold buffers 7.72%; partition 2,931 um2, hold buffers 3.82%",fa0a5d7
+033,frlrx,"trials on run 032's top in a flow variant of their own: held nets near a session's changes routed as plain nets (245 router markers, stopped, not kept); one plain route of the whole top, passes 0 and 1 only (646 router markers on clock nets with the non-default rule, none read by sign-off; one net routed again); sign-off on it: routing and drc fail only on their pending rows, slack 36 of 36 items, run stopped before its report",not kept,not kept,not kept,0,"0 (sign-off's routing and drc, beside the open rows)",not kept,6b823c4 (flow as 6b823c4 with its scripts unchanged)
+034,frl_lane and frlrx,"make signoff on run 032's build with the closing route: partition SIGNOFF PASS; top ECO ended (closing route 646 router markers, 44.2 min; hold sessions after it changed nothing); the top's sign-off ran but its report was lost when the machine was replaced, so the run gives no verdict",lost,lost,lost,0,lost,lost,6b823c4
+035,frl_lane and frlrx,"make signoff from an empty build folder on 6b823c4 beside run 034: partition to its ECO's last route, the top into its stages; ended when the machine was replaced, no verdict",none,none,none,none,none,none,6b823c4
