@@ -72,7 +72,9 @@ Fix
 The top's session list ends with one more plain route of the whole top, limited to the router's
 first two passes (a session's fourth field now sets its ``DETAILED_ROUTE_END_ITERATION``), then a
 hold session at FF in each mode with a 2 ps margin, which route nothing where nothing comes near a
-miss (commit 6b823c4). Runs 034 and 035 run it.
+miss (commit 6b823c4). Run 034 ran it on run 032's build and run 035 from an empty build folder;
+both were ended by a replacement of the machine before their top's verdict was kept, and run 036
+ran it again from an empty build folder.
 
 This is the third attempt on the class of markers that the ECO's held wiring leaves: the last
 plain route of the whole block (runs 023 and 024 on), shift and func sessions after the post-route
