@@ -34,3 +34,5 @@ run,level,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area 
 033,frlrx,"trials on run 032's top in a flow variant of their own: held nets near a session's changes routed as plain nets (245 router markers, stopped, not kept); one plain route of the whole top, passes 0 and 1 only (646 router markers on clock nets with the non-default rule, none read by sign-off; one net routed again); sign-off on it: routing and drc fail only on their pending rows, slack 36 of 36 items, run stopped before its report",not kept,not kept,not kept,0,"0 (sign-off's routing and drc, beside the open rows)",not kept,6b823c4 (flow as 6b823c4 with its scripts unchanged)
 034,frl_lane and frlrx,"make signoff on run 032's build with the closing route: partition SIGNOFF PASS; top ECO ended (closing route 646 router markers, 44.2 min; hold sessions after it changed nothing); the top's sign-off ran but its report was lost when the machine was replaced, so the run gives no verdict",lost,lost,lost,0,lost,lost,6b823c4
 035,frl_lane and frlrx,"make signoff from an empty build folder on 6b823c4 beside run 034: partition to its ECO's last route, the top into its stages; ended when the machine was replaced, no verdict",none,none,none,none,none,none,6b823c4
+036,frl_lane and frlrx,"make signoff from an empty build folder with the closing route: both levels to GDS with every ECO; partition SIGNOFF PASS; top SIGNOFF FAIL only on the open rows frlrx:routing and frlrx:drc, under which nothing fails (no marker); flat timing and the project's scripts pass",+88.0 (top sign-off func SS); +188.0 (partition),0,"+3.2 FF func (top sign-off); flat +6.2 FF shift, +3.2 FF func",0,0,"top 5,067.5 um2 of cells, hold buffers 7.72%; partition 2,931 um2, hold buffers 3.82%",6dc6802
+037,frl_lane and frlrx,"make signoff on run 036's build with the open rows removed (every stage and ECO session taken by checksum; final report, GDS, both whole sign-off runs and the project's scripts again): SIGNOFF PASS at both levels (partition 27 checks, top 28), project's scripts pass; the design is signed off",+88.0 (top sign-off func SS); +188.0 (partition),0,"+3.2 FF func (top sign-off); +7.5 (partition); flat +6.2 FF shift, +3.2 FF func",0,0,"top 5,067.5 um2 of cells, hold buffers 7.72%; partition 2,931 um2, hold buffers 3.82%",be93146

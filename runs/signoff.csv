@@ -27,7 +27,7 @@ frlrx,hold_slack_ns,0.003234
 frlrx,max_delays_ns,3.5
 frlrx,period_ns,1
 frlrx,power_mw,187.226
-frlrx,setup_slack_ns,0.084609
+frlrx,setup_slack_ns,0.087998
 frlrx,synth_cells,25660
 frlrx,timed_endpoints,31124
 frlrx,wire_length_um,240701

@@ -7,35 +7,31 @@ in four 256x128 SRAMs and regenerates 4:4:4 timing at four pixels per pixel cloc
 The design is specified in [doc/specification.rst](doc/specification.rst), its ports and registers in
 [doc/interface.rst](doc/interface.rst), and chip integration in [doc/integration.rst](doc/integration.rst).
 
-![routed top](runs/032-frlrx-routed.png)
+![routed top](runs/036-frlrx-routed.png)
 
-The picture shows the routed top of run 032 after its ECO: the eight partitions in the west column, the
+The picture shows the routed top of run 036 after its ECO: the eight partitions in the west column, the
 port-buffer strip along the west edge, and the two rate-buffer SRAM pairs in the east region.
 
-**The design is not signed off.** The last `make signoff`, run 032 on commit fa0a5d7
-([runs/032-shift-after-alignment.rst](runs/032-shift-after-alignment.rst)), resumed the top's ECO on the build
-folder of run 031, which had started from an empty build folder on commit 094c315
-([runs/031-post-route-alignment.rst](runs/031-post-route-alignment.rst)). The partition gives SIGNOFF PASS. The
-top gives SIGNOFF FAIL on one corner-spacing marker on M2, read by both the routing and the DRC check, and every
-other check of the top passes: setup +84.6 ps at SS, hold +3.2 ps (the worst over both modes and every corner),
-hold buffers 7.72% of cell area. Flat timing across the hierarchy passes every figure at every corner for the
-first time (hold in `shift` +8.9 / +14.5 / +6.2 ps and in `func` +8.1 / +6.6 / +3.2 ps at SS / TT / FF, setup
-+74.3 ps, `core_clk` skew through the hierarchy 75.1 / 80.5 / 85.4 ps), and so do the project's other scripts.
-The marker comes from the ECO's sessions after its last route, which route with the other nets held as fixed
-wiring, where the router checks no corner spacing. Run 030 gave SIGNOFF PASS at both levels and missed only
-flat timing's `shift` hold at FF (-0.8 ps); runs 031 and 032 mended that with an alignment of the partitions'
-`scan_clk` ports after the last route and hold repair in `shift` after it. The open items and the next step
-are in [signoff/pending](signoff/pending).
+**Status.** `make signoff` from an empty build folder, run 036 on commit 6dc6802
+([runs/036-closing-route-signoff.rst](runs/036-closing-route-signoff.rst)), built both levels to GDS with every
+ECO. The partition gave SIGNOFF PASS, and the top failed only on the two open rows of run 032's corner-spacing
+marker, under which nothing failed any more. With those rows removed (commit be93146), `make signoff` on the same
+build folder, run 037, gave SIGNOFF PASS at both levels, and the project's scripts passed. **The design is signed off on run 037.** The top's figures: setup +88.0 ps at SS, hold +3.2 ps (the worst over
+both modes and every corner), no routing or DRC marker, hold buffers 7.72% of cell area. Flat timing across the
+hierarchy passes every figure at every corner (hold in `shift` +8.9 / +14.5 / +6.2 ps and in `func` +8.1 / +6.6
+/ +3.2 ps at SS / TT / FF, setup +73.4 ps, `core_clk` skew through the hierarchy 75.1 / 80.5 / 85.4 ps), and so do
+the project's other scripts. Both runs ran in a clone with no reference copy of the locked limits, so their lock
+check reads not applicable; `signoff run --only lock` on be93146 passes at both levels.
 
-Release 1.0 is commit 7c425b5 (tag `release-1.0`), cut from the final databases of runs 025 and 026, from which
+Release 1.0 is commit 7c425b5, cut from the final databases of runs 025 and 026, from which
 `make handoff` writes its views. Both of those levels passed their whole sign-off runs, and flat timing on them
 missed hold in `shift` inside the partitions (-59.5 ps at FF), hold in `func` at FF and `core_clk` skew. The
-hand-off views have not been written from runs 030 to 032.
+hand-off views have not been written from runs 030 to 037.
 
 RTL freeze is declared on the RTL of commit 5fa8db8, which `rtl/` has kept since. The whole sign-off runs of both
 levels called for no change to the RTL: every miss since has been one of layout, clock structure, hold repair or
 sign-off configuration. The top's logic checks on its final netlist (structure, crossings, equivalence, the
-comparison with the RTL, gate-level simulation, coverage and mutants) pass in its whole run 026. A later change to `rtl/` needs a reason from a
+comparison with the RTL, gate-level simulation, coverage and mutants) pass in its whole runs 026 and 036. A later change to `rtl/` needs a reason from a
 report, a review or a failing test, named in its commit.
 
 ## Targets and results
@@ -55,13 +51,13 @@ both levels' netlists and extracted parasitics.
 | Setup at SS, partition | no negative slack | +188.0 ps (sign-off) | run 030 |
 | Hold at SS / TT / FF, partition, func | no negative slack | +17.2 / +14.5 / +7.5 ps (flow's closure report on the final database); sign-off's worst hold over both modes and all corners +7.5 ps | run 030 |
 | Hold at SS / TT / FF, partition, shift | no negative slack | +34.6 / +19.4 / +7.5 ps (flow's closure report) | run 030 |
-| Setup at SS, top | no negative slack | +84.6 ps in func (sign-off), +74.3 ps by flat timing | run 032 |
-| Hold, top | no negative slack | +3.2 ps, the worst over both modes and every corner (sign-off, partitions by their views: func +8.1 / +6.6 / +3.2 ps, shift +8.9 / +11.5 / +6.2 ps at SS / TT / FF); flat timing: func +8.1 / +6.6 / +3.2 ps, shift +8.9 / +14.5 / +6.2 ps | run 032 |
+| Setup at SS, top | no negative slack | +88.0 ps in func (sign-off), +73.4 ps by flat timing | run 036 |
+| Hold, top | no negative slack | +3.2 ps, the worst over both modes and every corner (sign-off, partitions by their views: func +8.1 / +6.6 / +3.2 ps, shift +8.9 / +11.5 / +6.2 ps at SS / TT / FF); flat timing: func +8.1 / +6.6 / +3.2 ps, shift +8.9 / +14.5 / +6.2 ps | run 036 |
 | Hold buffers, partition | at most 8% of cell area | 3.82% (1,440 cells, 111.9 um2) | run 030 |
-| Hold buffers, top | at most 10% of cell area | 7.72% (5,094 cells, 391.0 um2: 4,419 BUFx2 and 675 HB4xp67 delay cells) | run 032 |
+| Hold buffers, top | at most 10% of cell area | 7.72% (5,094 cells, 391.0 um2: 4,419 BUFx2 and 675 HB4xp67 delay cells) | run 036 |
 | core_clk skew inside the partition | 60 ps share (80 ps per domain) | 49.0 ps at SS, 46.1 at TT, 48.7 at FF | run 030 |
 | core_clk insertion inside the partition | at most 350 ps | 314.8 ps at SS, 246.3 at TT, 208.6 at FF | run 030 |
-| Insertion top pin to leaf, skew through the hierarchy | 595 ps, 100 ps | 567.7 ps and 75.1 ps at SS (80.5 at TT, 85.4 at FF), flat timing on sign-off's netlists and SPEF; the top's own registers 75.1 / 69.7 / 67.3 ps against 80 ps | run 032 |
+| Insertion top pin to leaf, skew through the hierarchy | 595 ps, 100 ps | 567.7 ps and 75.1 ps at SS (80.5 at TT, 85.4 at FF), flat timing on sign-off's netlists and SPEF; the top's own registers 75.1 / 69.7 / 67.3 ps against 80 ps | run 036 |
 | cfg_clk insertion | at most 420 ps | 391.0 ps at SS (29.0 ps to spare), leading the core_clk registers by 150.0 / 107.4 / 80.0 ps at SS / TT / FF on the means (flat timing, reported) | run 032 |
 | SLVT share of cells | at most 28% | 11.0% partition, 4.3% top | run 030 |
 | Utilization | 54% partition, 52% top | partition 53.6% (floorplan check), top 50.7% (floorplan check, core less the partitions) | run 030 |
@@ -69,7 +65,7 @@ both levels' netlists and extracted parasitics.
 | Static IR drop | 1% partition, 2% top | partition 0.53% on VDD and 0.49% on VSS; top 1.81% (sign-off, with the partitions' and SRAMs' power as estimates) | run 025, run 026 |
 | Routing layers | partition M1 to M6, top to M7 | partition M2 to M6 signals, M1 to M6 supply; top M2 to M7 signals, supply to M9 | run 030 |
 
-Hold buffers by cause (`scripts/hold_buffers.py`, both levels after their ECO, the partition of run 030 and the top of run 032):
+Hold buffers by cause (`scripts/hold_buffers.py`, both levels after their ECO, the partition of run 030 and the top of run 036, whose figures repeat run 032's):
 
 | Cause | Partition | Top |
 |---|---|---|
@@ -121,7 +117,9 @@ minutes; the top's ECO 2 hours 18 minutes, of which the alignment sessions took 
 minutes on its third attempt and the two attempts that stopped on a pin without access about 46 minutes; the
 top's whole sign-off run 32 minutes at 10 cores. Run 031, from an empty build folder, took 4 hours 23 minutes (the last route
 again stopped twice on a pin without access), and run 032, which resumed the top's ECO at its last alignment
-session, 39 minutes.
+session, 39 minutes. Run 036, from an empty build folder on a new machine, took 3 hours 56 minutes (08:03 to 11:59), with the
+last route's two stopped attempts (about 43 minutes) and the closing route (18.2 minutes) in it; run 037, which
+took every stage and ECO session from it by checksum, 31 minutes.
 
 | Folder | Contents |
 |---|---|
