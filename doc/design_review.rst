@@ -6,7 +6,7 @@ The architecture was reviewed twice before design work, and once more after
 the first full pass to GDS. Each finding was shown with a failing case, and
 the specification carries every fix. The first review gave DR1 to DR11, the
 second R2-1 to R2-5, and the review of the changes after the first full pass
-DR12 to DR15. Rows I-1 to I-18 are faults found later by synthesis, the
+DR12 to DR15. Rows I-1 to I-19 are faults found later by synthesis, the
 floorplan, the flow, the testbench and sign-off, kept in the same form.
 
 A status of "passes" for a testbench run means that the run passes on RTL at
@@ -496,6 +496,19 @@ Findings
        whose port read 7.4 ps against its 16.6 ps aim after one BUFx2 for
        5.5 ps wanted. Passes on run 032, with three shift sessions after the
        alignment: +6.2 ps at FF in ``shift`` by sign-off
+   * - I-19
+     - The ECO's sessions after its last route route the nets that they
+       touch and hold every other net as fixed wiring, and the router checks
+       no corner spacing between its own wires and held wiring. Each such
+       session can leave a corner-spacing marker that only sign-off reads.
+     - medium
+     - The session list ends with one more plain route of the whole top,
+       limited to the router's first two passes, and a hold session at FF
+       in each mode after it.
+     - the top's whole sign-off run, routing and drc
+     - fails on run 032: one M2 corner-spacing marker (rule M2.S.6) between
+       two hold buffers' nets. Passes on runs 036 and 037 with the closing
+       route, no marker
 
 Tests and runs
 ==============

@@ -10,12 +10,11 @@ the north edge, and the core clock, frequency words, status and scan ports
 are on the south edge. The port list and register map are in the interface
 document, and the behaviour behind the ports in the specification.
 
-Both levels pass their whole sign-off runs: the partition on its routed
-database after its ECO (run 025) and the top after its ECO and last route
-(run 026). The design is not signed off all the same, since flat timing
-across the hierarchy misses hold in ``shift`` inside the partitions, hold in
-``func`` at FF and the ``core_clk`` skew limits, listed under known limits
-below.
+The design is signed off on run 037: both levels pass their whole sign-off
+runs on the final databases of run 036, built from an empty build folder to
+GDS with every ECO, and flat timing across the hierarchy and the project's
+own checks pass on them. What the figures rest on is listed under known
+limits below.
 
 Hand-off views
 ==============
@@ -682,11 +681,14 @@ Known limits and estimates
        through the hierarchy (126.1 ps at SS). On run 030, built after the
        release with the top's registers moved into the partitions' band,
        flat timing passes every figure but ``shift`` hold at FF, -0.8 ps
-       inside ``u_lane0`` between its rx and core trees. On run 032, with
-       the ``scan_clk`` ports aligned again after the ECO's last route and
-       hold repaired in ``shift`` after that, flat timing passes every
-       figure at every corner. The hand-off views of this release are not
-       from those runs.
+       inside ``u_lane0`` between its rx and core trees. On runs 032 and
+       036, with the ``scan_clk`` ports aligned again after the ECO's last
+       route and hold repaired in ``shift`` after that, flat timing passes
+       every figure at every corner, with hold of +6.2 ps in ``shift`` and
+       +3.2 ps in ``func`` at FF. Sign-off's reading of the lane inputs into
+       ``u_lane1`` in ``shift`` at FF, through the partition's fast view,
+       was at least 9.5 ps worse than flat timing's on run 031, and the
+       top's repair follows the view.
    * - partition clock ports in ``shift``
      - The partition is signed off with a BUFx2 driving each clock port,
        under which its ``scan_clk`` edge reaches its first load ahead of
@@ -703,10 +705,10 @@ Known limits and estimates
        and reads ``func`` hold of -18.4 and -4.4 ps at SS and TT on run
        026. Sign-off, one corner a session, reads +24.3 and +12.7 ps.
    * - ``cfg_clk`` lead
-     - 135.7, 96.5 and 71.0 ps at SS, TT and FF (run 026), and 150.8,
-       108.0 and 80.3 ps on run 030. The lead is what the two trees' limits
+     - 135.7, 96.5 and 71.0 ps at SS, TT and FF (run 026), 150.8, 108.0
+       and 80.3 ps on run 030, and 150.0, 107.4 and 80.0 ps on run 036. The lead is what the two trees' limits
        leave, not a target, and it shrinks with the delays. The hops' hold
-       passes at every corner in sign-off (run 026).
+       passes at every corner in sign-off (runs 026 and 037).
    * - top IR drop and power
      - The top's drop takes the partitions' and SRAMs' power as estimates,
        and the block's total power above adds two runs.

@@ -58,7 +58,7 @@ both levels' netlists and extracted parasitics.
 | core_clk skew inside the partition | 60 ps share (80 ps per domain) | 49.0 ps at SS, 46.1 at TT, 48.7 at FF | run 030 |
 | core_clk insertion inside the partition | at most 350 ps | 314.8 ps at SS, 246.3 at TT, 208.6 at FF | run 030 |
 | Insertion top pin to leaf, skew through the hierarchy | 595 ps, 100 ps | 567.7 ps and 75.1 ps at SS (80.5 at TT, 85.4 at FF), flat timing on sign-off's netlists and SPEF; the top's own registers 75.1 / 69.7 / 67.3 ps against 80 ps | run 036 |
-| cfg_clk insertion | at most 420 ps | 391.0 ps at SS (29.0 ps to spare), leading the core_clk registers by 150.0 / 107.4 / 80.0 ps at SS / TT / FF on the means (flat timing, reported) | run 032 |
+| cfg_clk insertion | at most 420 ps | 391.0 ps at SS (29.0 ps to spare), leading the core_clk registers by 150.0 / 107.4 / 80.0 ps at SS / TT / FF on the means (flat timing, reported) | run 036 |
 | SLVT share of cells | at most 28% | 11.0% partition, 4.3% top | run 030 |
 | Utilization | 54% partition, 52% top | partition 53.6% (floorplan check), top 50.7% (floorplan check, core less the partitions) | run 030 |
 | Top channels | at most 12 um | 12.000 um access strips, 9.059 um gaps, 2.430 um port-buffer strip | run 030 |
