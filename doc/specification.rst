@@ -1067,7 +1067,11 @@ left two ports 10 ps early. Hold repair in ``shift`` at FF, TT and SS
 follows that session, because its buffers move the ports after every
 earlier repair: on run 031 one buffer of about 10 ps, where 5.5 ps was
 wanted, put ``u_lane1``'s port 9 ps past its aim, and its lane inputs lost
-3.7 ps of hold at FF against the partition's fast view.
+3.7 ps of hold at FF against the partition's fast view. The session list
+ends with one more plain route of the whole top, limited to the router's
+first two passes, and a hold session at FF in each mode. The sessions after
+the last route hold every net they do not touch as fixed wiring, where the
+router checks no corner spacing, and on run 032 they left one such marker.
 
 Below the ``scan_clk`` pin the two spines share no path, so timing across
 the hierarchy derates each on its own, about 10% of a pin's arrival between
