@@ -108,7 +108,10 @@ The platform has one extraction rule set for ASAP7, with one density
 model, so the three SPEF files of a level hold the same extraction. The
 corners share one interconnect, and only the cells vary with the corner.
 
-``make handoff`` was run on the final databases of runs 023 and 024, with
+``make handoff`` on the final databases of run 036, the signed-off ones,
+took 5.5 minutes on 8 threads from an empty ``build/handoff/`` (run 038),
+and both modes' constraints read back with the sources' figures at every
+corner. Earlier, it was run on the final databases of runs 023 and 024, with
 the partition's views built first. It took 20 minutes on 4 threads beside
 the top's sign-off run. On run 013's partition and run 019's top, from an
 empty ``build/handoff/``, it had taken 15 minutes on 2 threads: 2.4 minutes
@@ -703,7 +706,9 @@ Known limits and estimates
      - The read-back of the top's flat constraints loads all three corners
        in one session, where a divided clock's latency mixes the corners,
        and reads ``func`` hold of -18.4 and -4.4 ps at SS and TT on run
-       026. Sign-off, one corner a session, reads +24.3 and +12.7 ps.
+       026, and -35.1 and -10.5 ps on run 038 (run 036's databases).
+       Sign-off, one corner a session, reads +24.3 and +12.7 ps on run 026
+       and +8.1 and +6.6 ps on run 037.
    * - ``cfg_clk`` lead
      - 135.7, 96.5 and 71.0 ps at SS, TT and FF (run 026), 150.8, 108.0
        and 80.3 ps on run 030, and 150.0, 107.4 and 80.0 ps on run 036. The lead is what the two trees' limits

@@ -113,6 +113,25 @@ of which the two stopped attempts of the last route took about 43 minutes, its t
 minutes and the closing route 18.2 minutes; the top's final report and GDS 4 minutes; its whole
 sign-off run 16 minutes at 10 cores.
 
+Hand-off (run 038)
+------------------
+
+``make handoff`` on run 036's final databases, from an empty ``build/handoff/``, wrote the 23
+files with their manifest in 5.5 minutes (12:50 to 12:55). The manifest names commit
+be93146-dirty, since the clone's runs/signoff.csv had been rewritten by the sign-off runs'
+record. The read-back of both modes' constraints on the hand-off's own files gave the sources'
+figures at every corner::
+
+    PASS frlrx frlrx.func.sdc slow hold: worst -35.05 ps, TNS -354.74 ps; from the sources -35.05 ps, -354.74 ps
+    PASS frlrx frlrx.func.sdc fast hold: worst 0.43 ps, TNS 0.00 ps; from the sources 0.43 ps, 0.00 ps
+    PASS frlrx frlrx.shift.sdc fast hold: worst 6.15 ps, TNS 0.00 ps; from the sources 6.15 ps, 0.00 ps
+    PASS handoff: the top's GDS holds the partition's layout (276918 instances, 197385 shapes in its own cell)
+    PASS handoff: 23 files, manifest in .../build/handoff/MANIFEST.rst
+
+The read-back loads the three corners in one session, where the divided ``cfg_clk`` gets latency
+mixed from the corners, so its ``func`` hold at SS and TT (-35.1 and -10.5 ps) is not sign-off's
+(+8.1 and +6.6 ps, one corner a session); the integration notes list this.
+
 .. figure:: 036-frlrx-routed.png
 
    The routed top of run 036 after its ECO.

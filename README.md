@@ -23,10 +23,10 @@ hierarchy passes every figure at every corner (hold in `shift` +8.9 / +14.5 / +6
 the project's other scripts. Both runs ran in a clone with no reference copy of the locked limits, so their lock
 check reads not applicable; `signoff run --only lock` on be93146 passes at both levels.
 
-Release 1.0 is commit 7c425b5, cut from the final databases of runs 025 and 026, from which
-`make handoff` writes its views. Both of those levels passed their whole sign-off runs, and flat timing on them
-missed hold in `shift` inside the partitions (-59.5 ps at FF), hold in `func` at FF and `core_clk` skew. The
-hand-off views have not been written from runs 030 to 037.
+The hand-off views of this release were written by `make handoff` from run 036's final databases (run 038, 23
+files with their manifest, both modes' constraints read back with the sources' figures at every corner). Release
+1.0, commit 7c425b5, was cut from the final databases of runs 025 and 026, on which flat timing missed hold in
+`shift` inside the partitions (-59.5 ps at FF), hold in `func` at FF and `core_clk` skew.
 
 RTL freeze is declared on the RTL of commit 5fa8db8, which `rtl/` has kept since. The whole sign-off runs of both
 levels called for no change to the RTL: every miss since has been one of layout, clock structure, hold repair or
