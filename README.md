@@ -21,7 +21,9 @@ both modes and every corner), no routing or DRC marker, hold buffers 7.72% of ce
 hierarchy passes every figure at every corner (hold in `shift` +8.9 / +14.5 / +6.2 ps and in `func` +8.1 / +6.6
 / +3.2 ps at SS / TT / FF, setup +73.4 ps, `core_clk` skew through the hierarchy 75.1 / 80.5 / 85.4 ps), and so do
 the project's other scripts. Both runs ran in a clone with no reference copy of the locked limits, so their lock
-check reads not applicable; `signoff run --only lock` on be93146 passes at both levels.
+check reads not applicable; `signoff run --only lock` on be93146 passes at both levels. Run 037 took every stage from run 036 by
+checksum, since be93146 changes no input of the flow; no single `make signoff` from an empty build folder has
+run on be93146 itself.
 
 The hand-off views of this release were written by `make handoff` from run 036's final databases (run 038, 23
 files with their manifest, both modes' constraints read back with the sources' figures at every corner). Release
@@ -31,7 +33,7 @@ files with their manifest, both modes' constraints read back with the sources' f
 RTL freeze is declared on the RTL of commit 5fa8db8, which `rtl/` has kept since. The whole sign-off runs of both
 levels called for no change to the RTL: every miss since has been one of layout, clock structure, hold repair or
 sign-off configuration. The top's logic checks on its final netlist (structure, crossings, equivalence, the
-comparison with the RTL, gate-level simulation, coverage and mutants) pass in its whole runs 026 and 036. A later change to `rtl/` needs a reason from a
+comparison with the RTL, gate-level simulation, coverage and mutants) pass in its whole runs 026 and 037. A later change to `rtl/` needs a reason from a
 report, a review or a failing test, named in its commit.
 
 ## Targets and results
@@ -77,7 +79,7 @@ Hold buffers by cause (`scripts/hold_buffers.py`, both levels after their ECO, t
 | others (scan inputs and data within one tree, SRAM inputs, ports) | 800 | 3,502 |
 | all, share of cell area (budget) | 1,440, 3.82% (8%) | 5,094, 7.72% (10%) |
 
-Open items, each with its figure and cause, are in [signoff/pending](signoff/pending).
+[signoff/pending](signoff/pending) is empty: no sign-off item is open.
 
 ## Using the repository
 
