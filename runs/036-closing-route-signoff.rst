@@ -15,8 +15,10 @@ runs and the project's scripts ran again.
 ECO sessions
 ------------
 
-The top's ECO gave the same figures as runs 031 and 032 up to its closing route, session for
-session. The last route stopped twice on a pin without an access point, as in runs 030 and 031,
+Where runs 031 and 032's records give the ECO's figures, run 036 read the same ones up to its
+closing route: shift hold at FF -3.7 ps on 18 endpoints after the alignment that follows the last
+route and +6.1 ps after its repair, then setup +84.6 ps at SS and hold +3.2 ps at FF in func.
+The last route stopped twice on a pin without an access point, as in runs 030 and 031,
 and its third attempt routed every net again::
 
     [ERROR DRT-1231] Pin u_port1.u_parser.packet_pixels\[95\]$_DFF_P_/SE does not have access point
