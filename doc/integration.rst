@@ -711,8 +711,9 @@ Known limits and estimates
        and +8.1 and +6.6 ps on run 037.
    * - ``cfg_clk`` lead
      - 135.7, 96.5 and 71.0 ps at SS, TT and FF (run 026), 150.8, 108.0
-       and 80.3 ps on run 030, and 150.0, 107.4 and 80.0 ps on run 036. The lead is what the two trees' limits
-       leave, not a target, and it shrinks with the delays. The hops' hold
+       and 80.3 ps on run 030, and 150.0, 107.4 and 80.0 ps on run 036.
+       The lead is what the two trees' limits leave, not a target, and it
+       shrinks with the delays. The hops' hold
        passes at every corner in sign-off (runs 026 and 037).
    * - top IR drop and power
      - The top's drop takes the partitions' and SRAMs' power as estimates,

@@ -34,14 +34,15 @@ and its third attempt routed every net again::
     [INFO FLW-0953] no miss in shift at fast, the database is passed on unchanged
     [INFO FLW-0953] no miss in func at fast, the database is passed on unchanged
 
-The closing route's 646 router markers are the same as in run 033's trial: metal spacing against
-the double spacing of the clock tree's non-default rule, which sign-off does not judge (it holds
-nets with a non-default rule to the LEF's spacing).
+The closing route left as many router markers (646) as run 033's trial, whose markers were read
+there as metal spacing against the double spacing of the clock tree's non-default rule, which
+sign-off does not judge (it holds nets with a non-default rule to the LEF's spacing). Run 036's
+markers were counted, not read one by one.
 
 Sign-off
 --------
 
-Run 036 (the top's lines that did not pass)::
+Run 036, both verdicts and the top's checks that did not pass::
 
     SIGNOFF PASS frl_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     FAIL  routing      6 of 7 items passed, 264 s
@@ -107,8 +108,8 @@ Flat timing passes every figure at every corner (``core_clk`` skew through the h
 75.1 / 80.5 / 85.4 ps at SS / TT / FF, insertion 567.7 ps, ``cfg_clk`` insertion 391.0 ps), and
 the project's scripts pass on both final databases: the floorplan checks, hold buffers, Vt mix,
 routing layers, lockups, the four-state reset check and the scan shift simulation of both levels.
-The closing route moved setup at SS from +84.6 to +88.0 ps in sign-off and from +74.3 to +73.4 ps
-in flat timing.
+After the closing route, setup at SS reads +88.0 ps in sign-off (run 032: +84.6 ps) and +73.4 ps
+in flat timing (run 032: +74.3 ps); which of its rerouted wires moved it was not read.
 
 Stage times: the partition to its final database 53 minutes; the top's ECO from 09:17 to 11:39,
 of which the two stopped attempts of the last route took about 43 minutes, its third attempt 29.3
