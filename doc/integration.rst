@@ -246,7 +246,9 @@ Resets
 ``pix_rst_n1`` are active low. Each may be asserted asynchronously, alone
 or with others, in any order. Each is released through a two-stage
 synchronizer in its own domain, so its clock must run while it is asserted,
-and it must be held for at least four cycles of that clock. ``core_rst`` at
+and it must be held for at least four cycles of that clock. ``core_rst_n``
+must be held for at least four cycles of the slowest clock that it resets,
+``pix_clk0``, ``pix_clk1`` and every ``rx_clk`` included. ``core_rst`` at
 every partition follows ``core_rst_n`` by 4 core cycles. No port accepts a
 transfer while the logic behind it is in reset, and a transfer offered in
 the first cycle after release is handled normally. The interface document

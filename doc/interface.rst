@@ -435,7 +435,9 @@ signals on its side of the boundary.
    * - 0
      - header-locked with the pair order fixed (rx side, synchronized)
    * - 1
-     - running: past the SSB at which the lane started
+     - running: the lane is in RUN, from the time its start SSB word is at
+       the head of its elastic buffer until its next restart or until it
+       goes down, also while its port is disabled
    * - 2
      - elastic buffer overflow since the last restart, sticky, cleared by
        ``lane_restart``
@@ -661,9 +663,11 @@ for port 1):
 The timing registers (``H_ACTIVE`` to ``SYNC_POLARITY``) are static. They
 may be changed only while the port is disabled or its pixel reset is
 asserted. A change at another time leaves the video output undefined until
-the next pixel reset. ``UNDERFLOWS`` is counted in the pixel domain and
-crosses to ``core_clk`` by a toggle synchronizer, so a count appears a few
-cycles after the underflow.
+the next pixel reset. ``H_ACTIVE`` and ``V_ACTIVE`` must be 1 or more and at
+most ``H_TOTAL`` and ``V_TOTAL``, and each sync window must end within its
+total. Other values leave the video output undefined. ``UNDERFLOWS`` is
+counted in the pixel domain and crosses to ``core_clk`` by a toggle
+synchronizer, so a count appears a few cycles after the underflow.
 
 Lane registers
 ==============
@@ -747,8 +751,9 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - AXI write (AW and W valid) and read (AR valid) in the same cycle
-     - The write is done first, and the read returns the written value.
+   * - AXI write (AW and W valid) and read (AR valid) both waiting
+     - When the slave takes its next transaction, it takes the write first,
+       and the read returns the written value.
    * - Clearing write to a counter that increments in the same cycle
      - The counter ends at that cycle's increment (1 for most top counters,
        2 for ``PACKET_ERRORS``, up to 4 for a lane counter). The cycle is the
@@ -803,9 +808,12 @@ Resets at the ports
 A reset asserted at a pin reaches its logic after its ``reset_sync``, two
 cycles of its own clock, and is released the same way. ``core_rst`` at the
 partitions follows ``core_rst_n`` by 4 core cycles. The clock at the
-pin must run during the reset. A transfer offered in the first cycle after
-release is handled normally, and the slave or lane takes it as soon as its
-ready, credit or valid condition holds.
+pin must run during the reset, and the reset must be held for at least four
+cycles of that clock. ``core_rst_n`` must be held for at least four cycles
+of the slowest clock that it resets, ``pix_clk0``, ``pix_clk1`` and every
+``rx_clk`` included. A transfer offered in the first cycle after release
+is handled normally, and the slave or lane takes it as soon as its ready,
+credit or valid condition holds.
 
 .. list-table::
    :header-rows: 1
@@ -814,14 +822,15 @@ ready, credit or valid condition holds.
    * - Reset
      - What the ports show while it is asserted and after release
    * - ``core_rst_n``
-     - ``cfg_clk_out`` keeps running and ``cfg_phase`` is low. No AXI
-       ready, ``s_axi_bvalid`` or ``s_axi_rvalid``. ``fsynN_word`` =
-       0x40000000 and ``fsynN_load`` low. ``status_*`` low. The video
-       outputs behave as in a pixel reset. Every register returns to its
-       reset value. After release ``cfg_clk_out`` restarts low (one low
-       phase can last a core cycle longer), the AXI slave takes requests a
-       few ``cfg_clk`` cycles later, the lanes relock, and the ports stay
-       in HOLD until enabled.
+     - ``cfg_clk_out`` keeps running. ``cfg_phase`` and the AXI outputs
+       (the readies, ``s_axi_bvalid``, ``s_axi_rvalid`` and ``s_axi_rdata``)
+       are low within 12 core cycles after ``core_rst_n`` falls.
+       ``fsynN_word`` = 0x40000000 and ``fsynN_load`` low. ``status_*``
+       low. The video outputs behave as in a pixel reset. Every register
+       returns to its reset value. After release ``cfg_clk_out`` restarts
+       low (one low phase can last a core cycle longer), the AXI slave takes
+       requests a few ``cfg_clk`` cycles later, the lanes relock, and the
+       ports stay in HOLD until enabled.
    * - ``rx_rst_nN``
      - ``status_lane_up[N]`` and the port's ``status_link_up`` go low, and
        ``LANE_STATUS`` of lane N reads down. The other lanes of the port

@@ -375,7 +375,8 @@ domain and are kept there, so an rx reset alone does not clear them.
 A lane that fixes its order by the 18-bit slip ignores the next two words,
 and one of them can fall before the slip takes effect. Four or six LTP
 characters after the marker then go uncounted, so ``LTP_COUNT`` can read
-4 or 6 below the number of LTP characters that follow the marker.
+4 or 6 below the number of LTP characters that follow the marker. The
+first character after the ignored words is not checked.
 
 Elastic buffer and credits
 --------------------------
@@ -432,9 +433,11 @@ Decode
 
 ``lane_decode`` splits each word read from the elastic buffer into its two
 characters and counts code violations: a header of 2'b00 or 2'b11 on any
-character, and a control header on a character inside a block. ``lane_fec``
-frames the stream with a slot counter started by the SSB word of the run:
-slot 0 is the marker, followed by four blocks of 255 words.
+character, and a control header on a character inside a block. Words
+dropped in DISCARD are not decoded, and their code violations are not
+counted. ``lane_fec`` frames the stream with a slot counter started by the
+SSB word of the run: slot 0 is the marker, followed by four blocks of 255
+words.
 
 Reed-Solomon decoding
 ---------------------
@@ -708,7 +711,9 @@ The deskew has four states:
 The eight cycles without credits cover the credits that were in flight when
 the restart was sent, and the return of the cleared overflow flag, so no
 stale credit or status reaches the new start. A restart cause in HOLD or
-RESTART has no further effect.
+RESTART has no further effect. A restart whose flush falls between the
+arrivals of an SSB on skewed lanes is followed by one more restart, counted
+in ``RESTARTS``.
 
 Marker vote and restart rules
 -----------------------------
@@ -846,7 +851,8 @@ The generator is idle after reset, with DE low, data zero and the syncs
 inactive. While idle it pops and drops entries that do not carry frame
 start. When the FIFO's head carries frame start and the port is running,
 the frame starts at line 0, clock 0, and frames follow one another from
-then on. Every active clock pops one entry.
+then on. A frame whose line 0, clock 0 finds no frame-start entry at the
+head underflows there. Every active clock pops one entry.
 
 An underflow is an active clock at which the FIFO is empty, or the first
 pop of a line that does not carry line start (and frame start on line 0).
@@ -856,10 +862,10 @@ underflow once. Because the link goes on delivering the broken frame, the
 generator pops and drops every entry that does not carry frame start from
 the underflow on, and keeps a frame-start entry at the head. Otherwise the
 rate buffer would overflow and the next frame would be lost as well. At the
-end of the frame the generator starts the next frame at once if its
-frame-start entry is at the head. If not, it goes idle and waits for one as
-after reset. ``PORT_STATUS[5]`` (video locked) is high while the generator
-runs a frame that has had no underflow.
+end of the frame that underflowed, the generator starts the next frame at
+once if its frame-start entry is at the head. If not, it goes idle and waits
+for one as after reset. ``PORT_STATUS[5]`` (video locked) is high while the
+generator runs a frame that has had no underflow.
 
 While the port is not running, and until the drain that follows is over, the
 generator drops every entry, frame starts included, and starts no frame. A
@@ -872,7 +878,9 @@ Frequency steering
 ------------------
 
 ``fsyn_steer`` samples the fill in the last cycle of every period of 1,024
-core cycles, counted from the core reset, and computes:
+core cycles. Cycle 0 of the first period is the cycle in which ``core_rst``
+is released at the partitions, 4 core cycles after ``core_rst_n``. At each
+sample it computes:
 
 * ``error = fill - FSYN_TARGET`` (entries, signed),
 * ``integral = integral + error``, saturating at the signed 32-bit limits,
