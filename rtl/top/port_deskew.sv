@@ -43,6 +43,10 @@ module port_deskew (
   logic            vote_sr;
   logic            vote_ssb;
   logic            accepted;
+  logic            any_sr;
+  logic            any_ssb;
+  logic            slot_ssb;
+  logic            undecided;
   logic [3:0]      lane_hit;
   logic [3:0]      lane_miss;
   logic [3:0]      miss_prev_q;
@@ -136,6 +140,14 @@ module port_deskew (
   assign vote_ssb = at_least_three(is_ssb_q);
   assign accepted = vote_sr || vote_ssb;
 
+  // slot kind
+  // a rejected slot takes its kind from the lanes whose word decodes, because bit errors
+  // cannot turn SR into SSB (16 bits apart), and restarts the port if it shows neither or both
+  assign any_sr = |is_sr_q;
+  assign any_ssb = |is_ssb_q;
+  assign slot_ssb = vote_ssb || (any_ssb && !any_sr);
+  assign undecided = any_sr == any_ssb;
+
   always_comb begin
     if (vote_sr) begin
       lane_hit = is_sr_q;
@@ -152,7 +164,8 @@ module port_deskew (
     if (state_q == WAIT) begin
       slot_fault = slot_q && !vote_ssb;
     end else begin
-      slot_fault = slot_q && ((!accepted && reject_prev_q) || (lane_miss & miss_prev_q) != 4'd0);
+      slot_fault = slot_q && ((!accepted && (reject_prev_q || undecided)) ||
+                              (lane_miss & miss_prev_q) != 4'd0);
     end
   end
 
@@ -207,7 +220,7 @@ module port_deskew (
             quiet_q <= 3'd0;
             lane_restart <= 1'b1;
             restart_event <= enable;
-          end else if (slot_q && vote_ssb) begin
+          end else if (slot_q && slot_ssb) begin
             state_q <= RUN;
             lane_ssb <= 1'b1;
           end

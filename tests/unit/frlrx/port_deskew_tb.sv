@@ -2,6 +2,7 @@ module port_deskew_tb;
 
   localparam int SLOT_WORDS = 12;
   localparam int LATENCY = 4;
+  localparam int SSB_DELAY = 2;
   localparam logic [31:0] SR_WORD = 32'h1EE1_1EE1;
   localparam logic [31:0] SSB_WORD = 32'h2DD2_2DD2;
 
@@ -56,6 +57,10 @@ module port_deskew_tb;
   bit          overflow_flag [4];
   bit          down_flag [4];
   bit          corrupt [4][int];
+  bit          forged [4][int];
+  int          deskew_index;
+  int          slot_pipe [SSB_DELAY];
+  int          rejected_ssb_pulses = 0;
   logic [3:0]  read_pipe [2];
   logic [3:0]  restart_pipe [2];
   logic [3:0]  credit_pipe;
@@ -76,6 +81,16 @@ module port_deskew_tb;
 
   function automatic bit is_ssb_slot(int index);
     return is_slot(index) && (index / SLOT_WORDS) % 3 == 0;
+  endfunction
+
+  function automatic int damaged_lanes(int slot_number);
+    int count = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (corrupt[lane].exists(slot_number) || forged[lane].exists(slot_number)) begin
+        count++;
+      end
+    end
+    return count;
   endfunction
 
   always @(posedge clk) begin
@@ -160,6 +175,7 @@ module port_deskew_tb;
   // words as seen at the deskew, one register after the lane outputs
   always @(posedge clk) begin
     lane_credit <= credit_pipe;
+    deskew_index <= out_index[0][LATENCY - 1];
     for (int lane = 0; lane < 4; lane++) begin
       lane_valid[lane] <= out_valid[lane][LATENCY - 1];
       lane_marker[lane] <= out_valid[lane][LATENCY - 1] && is_slot(out_index[lane][LATENCY - 1]);
@@ -169,6 +185,8 @@ module port_deskew_tb;
         lane_ctrl[lane] <= 2'b11;
         if (corrupt[lane].exists(out_index[lane][LATENCY - 1] / SLOT_WORDS)) begin
           lane_data[lane] <= 32'h0BAD_0BAD;
+        end else if (forged[lane].exists(out_index[lane][LATENCY - 1] / SLOT_WORDS)) begin
+          lane_data[lane] <= is_ssb_slot(out_index[lane][LATENCY - 1]) ? SR_WORD : SSB_WORD;
         end else if (is_ssb_slot(out_index[lane][LATENCY - 1])) begin
           lane_data[lane] <= SSB_WORD;
         end else begin
@@ -200,6 +218,27 @@ module port_deskew_tb;
     end
   end
 
+  // every SSB slot that the deskew takes in WAIT or RUN gives lane_ssb, or a restart, a fixed
+  // time after it arrives, whether or not the vote accepts it, and no other slot gives lane_ssb
+  always @(posedge clk) begin
+    slot_pipe[0] <= (!rst && &(lane_valid & lane_marker)) ? deskew_index / SLOT_WORDS : -1;
+    slot_pipe[1] <= (dut.state_q == dut.WAIT || dut.state_q == dut.RUN) ? slot_pipe[0] : -1;
+    if (!rst) begin
+      if (slot_pipe[1] >= 0 && is_ssb_slot(slot_pipe[1] * SLOT_WORDS)) begin
+        if (!lane_ssb && !lane_restart) begin
+          $display("ERROR: SSB slot %0d gave neither lane_ssb nor a restart", slot_pipe[1]);
+          errors++;
+        end
+        if (lane_ssb && damaged_lanes(slot_pipe[1]) >= 2) begin
+          rejected_ssb_pulses <= rejected_ssb_pulses + 1;
+        end
+      end else if (lane_ssb) begin
+        $display("ERROR: lane_ssb at cycle %0d without an SSB slot %0d cycles before", cycle, SSB_DELAY);
+        errors++;
+      end
+    end
+  end
+
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
@@ -216,10 +255,27 @@ module port_deskew_tb;
     return next_index[0] / SLOT_WORDS + 2;
   endfunction
 
+  function automatic int upcoming_ssb_slot();
+    int number = upcoming_slot();
+    while (number % 3 != 0) begin
+      number++;
+    end
+    return number;
+  endfunction
+
+  function automatic int upcoming_sr_slot();
+    int number = upcoming_slot();
+    while (number % 3 == 0) begin
+      number++;
+    end
+    return number;
+  endfunction
+
   int slot;
   int restarts_before;
   int misses_before;
   int ssb_before;
+  int rejected_before;
   int reads_before;
 
   initial begin
@@ -336,6 +392,49 @@ module port_deskew_tb;
     wait_cycles(SLOT_WORDS * 3 * 4);
     expect_equal("restarts after two rejected slots", restarts - restarts_before, 1);
     wait_cycles(SLOT_WORDS * 3 * 8);
+
+    // a rejected SSB slot still gives lane_ssb, and counts as a rejected slot
+    restarts_before = restarts;
+    misses_before = misses;
+    rejected_before = rejected_ssb_pulses;
+    slot = upcoming_ssb_slot();
+    corrupt[0][slot] = 1'b1;
+    corrupt[2][slot] = 1'b1;
+    wait_cycles(SLOT_WORDS * 3 * 6);
+    expect_equal("lane_ssb pulses for a rejected SSB slot", rejected_ssb_pulses - rejected_before, 1);
+    expect_equal("restarts after a rejected SSB slot", restarts - restarts_before, 0);
+    expect_equal("misses after a rejected SSB slot", misses - misses_before, 1);
+    if (!running) begin
+      $display("ERROR: rejected SSB slot stopped the port");
+      errors++;
+    end
+
+    // a slot that shows no marker word on any lane restarts at once
+    restarts_before = restarts;
+    slot = upcoming_sr_slot();
+    for (int lane = 0; lane < 4; lane++) begin
+      corrupt[lane][slot] = 1'b1;
+    end
+    wait_cycles(SLOT_WORDS * 3 * 4);
+    expect_equal("restarts after a slot of neither kind", restarts - restarts_before, 1);
+    wait_cycles(SLOT_WORDS * 3 * 8);
+    if (!running) begin
+      $display("ERROR: port did not recover after a slot of neither kind");
+      errors++;
+    end
+
+    // a slot that shows both marker words restarts at once
+    restarts_before = restarts;
+    slot = upcoming_ssb_slot();
+    forged[0][slot] = 1'b1;
+    forged[1][slot] = 1'b1;
+    wait_cycles(SLOT_WORDS * 3 * 6);
+    expect_equal("restarts after a slot of both kinds", restarts - restarts_before, 1);
+    wait_cycles(SLOT_WORDS * 3 * 8);
+    if (!running) begin
+      $display("ERROR: port did not recover after a slot of both kinds");
+      errors++;
+    end
 
     // overflow on one lane
     restarts_before = restarts;
