@@ -67,8 +67,11 @@ module lane_align (
   // lock and pair order
   assign bad_headers = {1'b0, !good_a_q} + {1'b0, !good_b_q};
   assign window_bad_sum = {1'b0, window_bad_q} + {3'b000, bad_headers};
-  assign unlock = locked_q && window_bad_sum >= 5'd16;
-  assign straddle = !ordered_q && (previous_code_b_q & code_a_q) != 2'b00;
+  assign straddle = (previous_code_b_q & code_a_q) != 2'b00;
+
+  // a split marker once the order is fixed is an 18-bit slip, which leaves every header good
+  assign unlock = locked_q && (window_bad_sum >= 5'd16 || (ordered_q && straddle));
+
   assign offset_next = (offset_q == 6'd35) ? 6'd0 : offset_q + 6'd1;
   assign offset_flip = (offset_q >= 6'd18) ? offset_q - 6'd18 : offset_q + 6'd18;
 
@@ -120,7 +123,7 @@ module lane_align (
         end
         if (!ordered_q && pair_marker_q) begin
           ordered_q <= 1'b1;
-        end else if (straddle) begin
+        end else if (!ordered_q && straddle) begin
           // marker split over two words: move by one character
           ordered_q <= 1'b1;
           offset_q <= offset_flip;
