@@ -43,6 +43,8 @@ module fsyn_steer (
   logic               added_q;
   logic [2:0]         bit_q;
   logic [4:0]         shift_q;
+  logic [7:0]         gain_i_q;
+  logic [31:0]        nominal_q;
 
   assign digit_sum = {1'b0, sum_q[7:0]} + {1'b0, addend_q[7:0]} + {8'd0, carry_q};
   assign pass_done = adding_q && digit_q == 3'(DIGITS - 1);
@@ -70,6 +72,8 @@ module fsyn_steer (
       added_q <= 1'b0;
       bit_q <= 3'd0;
       shift_q <= 5'd0;
+      gain_i_q <= 8'd0;
+      nominal_q <= 32'd0;
     end else if (adding_q) begin
       sum_q <= {digit_sum[7:0], sum_q[47:8]};
       addend_q <= {addend_q[7:0], addend_q[47:8]};
@@ -82,12 +86,18 @@ module fsyn_steer (
     end else begin
       case (state_q)
         IDLE: begin
-          // fill minus target, as fill plus the complement of target plus one
+          // every operand of the update is taken here, so a register write during an update
+          // applies from the next one
           if (period_q == 10'h3FF) begin
+            // fill minus target, as fill plus the complement of target plus one
             sum_q <= {38'd0, fill};
             addend_q <= ~{32'd0, target};
             carry_q <= 1'b1;
             adding_q <= 1'b1;
+            multiplier_q <= gain_p;
+            gain_i_q <= gain_i;
+            shift_q <= shift;
+            nominal_q <= nominal;
             state_q <= ERROR;
           end
         end
@@ -110,7 +120,6 @@ module fsyn_steer (
           end
           sum_q <= 48'd0;
           addend_q <= 48'(error_q);
-          multiplier_q <= gain_p;
           added_q <= 1'b0;
           bit_q <= 3'd0;
           state_q <= PROPORTIONAL;
@@ -130,10 +139,9 @@ module fsyn_steer (
             if (bit_q == 3'd7) begin
               if (state_q == PROPORTIONAL) begin
                 addend_q <= 48'(integral_q);
-                multiplier_q <= gain_i;
+                multiplier_q <= gain_i_q;
                 state_q <= INTEGRAL;
               end else begin
-                shift_q <= shift;
                 state_q <= SHIFT;
               end
             end
@@ -141,7 +149,7 @@ module fsyn_steer (
         end
         SHIFT: begin
           if (shift_q == 5'd0) begin
-            addend_q <= {16'd0, nominal};
+            addend_q <= {16'd0, nominal_q};
             carry_q <= 1'b0;
             adding_q <= 1'b1;
             state_q <= LOAD;
