@@ -4,6 +4,7 @@ module frl_port (
   input  logic             scan_en,
   input  logic             pix_clk,
   input  logic             pix_rst,
+  input  logic             pix_core_rst,
   input  logic             pix_rst_core,
   input  logic             enable,
   input  logic [15:0]      h_active,
@@ -216,9 +217,10 @@ module frl_port (
     .frame_active  (frame_active)
   );
 
+  // a pixel reset alone leaves the toggle alone, because only a core reset clears its copy
   sync_pulse u_underflow_sync (
     .src_clk   (pix_clk),
-    .src_rst   (pix_rst),
+    .src_rst   (pix_core_rst),
     .pulse_in  (underflow),
     .dst_clk   (core_clk),
     .dst_rst   (core_rst),
