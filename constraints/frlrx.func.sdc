@@ -79,16 +79,11 @@ set_max_delay 500 -ignore_clock_latency -to [get_pins u_lane*/rx_rst_n]
 set_false_path -hold -to [get_pins u_lane*/rx_rst_n]
 
 # core and pixel crossings
-# pixel fifo Gray pointers and entries, the underflow toggle and the locked level. One core period
-# keeps the skew between pointer bits below the write side's update interval
+# pixel fifo Gray pointers and entries, the underflow toggle, the locked level and the timing
+# handover. One core period keeps the skew between pointer bits below the write side's update
+# interval, and the timing copy arrives well before the two pixel clocks of its ready synchronizer
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pix_clk*]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pix_clk*] -to [get_clocks core_clk]
 # hold is meaningless between asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pix_clk*]
 set_false_path -hold -from [get_clocks pix_clk*] -to [get_clocks core_clk]
-
-# cfg to pixel crossing
-# the video timing registers may change only while the port is disabled or its pixel reset is held,
-# so one cfg period only keeps their routes short
-set_max_delay 2000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks pix_clk*]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks pix_clk*]

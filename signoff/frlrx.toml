@@ -107,9 +107,16 @@ to = ["u_lane*.scan_in"]
 reason = "scan path into each partition's rx chain, which its flops take only with scan_en high in shift, where both sides run on scan_clk behind the lockup latch"
 
 [[crossing]]
-scheme = "static"
-from = ["*h_active*", "*h_total*", "*h_sync_start*", "*h_sync_width*", "*v_active*", "*v_total*", "*v_sync_start*", "*v_sync_width*", "*sync_polarity*"]
-reason = "video timing registers, which software may change only while the port is disabled or its pixel reset is held"
+scheme = "synchroniser"
+from = ["*"]
+to = ["u_port*.u_timing_ready_sync.meta_q", "u_port*.u_timing_ack_sync.meta_q"]
+reason = "timing handover: ready to the pixel side, and its acknowledgement back to the core side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port*.timing_q"]
+to = ["u_port*.u_timing.h_active_q", "u_port*.u_timing.h_total_q", "u_port*.u_timing.h_sync_start_q", "u_port*.u_timing.h_sync_width_q", "u_port*.u_timing.v_active_q", "u_port*.u_timing.v_total_q", "u_port*.u_timing.v_sync_start_q", "u_port*.u_timing.v_sync_width_q", "u_port*.u_timing.sync_polarity_q"]
+reason = "core copy of the video timing registers, taken on the pixel side only while the synchronized timing ready is high, and the core side changes it only once the acknowledgement shows that the pixel side has seen ready low"
 
 [[crossing]]
 scheme = "reset"

@@ -1,6 +1,7 @@
 module frl_port (
   input  logic             core_clk,
   input  logic             core_rst,
+  input  logic             cfg_rst,
   input  logic             scan_en,
   input  logic             pix_clk,
   input  logic             pix_rst,
@@ -74,6 +75,11 @@ module frl_port (
   logic         frame_active;
   logic         underflow_core;
   logic         video_locked;
+  logic [129:0] timing_regs;
+  logic [129:0] timing_q;
+  logic         timing_ready_q;
+  logic         timing_ack;
+  logic         timing_ready_pix;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_status
     assign lane_overflow[lane] = lane_status[lane][2];
@@ -184,6 +190,45 @@ module frl_port (
     .read_entry  (head)
   );
 
+  // timing handover
+  // The pixel side copies the timing registers while timing_ready reads high there, so the core
+  // side's copy changes only after the pixel side has seen timing_ready low. A register write,
+  // which software may make only while the port is disabled or its pixel reset is held, drops
+  // timing_ready until the new values have been taken. The register file leaves its reset a few
+  // cycles after the core side, so timing_ready stays low until then.
+  assign timing_regs = {h_active, h_total, h_sync_start, h_sync_width, v_active, v_total, v_sync_start,
+                        v_sync_width, sync_polarity};
+
+  sync_bit #(.WIDTH(1)) u_timing_ack_sync (
+    .clk (core_clk),
+    .rst (core_rst),
+    .d   (timing_ready_pix),
+    .q   (timing_ack)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      timing_ready_q <= 1'b0;
+    end else if (!timing_ready_q) begin
+      timing_ready_q <= !timing_ack && !pix_rst_core && !cfg_rst;
+    end else if (pix_rst_core || timing_regs != timing_q) begin
+      timing_ready_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!timing_ready_q && !timing_ack) begin
+      timing_q <= timing_regs;
+    end
+  end
+
+  sync_bit #(.WIDTH(1)) u_timing_ready_sync (
+    .clk (pix_clk),
+    .rst (pix_rst),
+    .d   (timing_ready_q),
+    .q   (timing_ready_pix)
+  );
+
   // pixel side
   sync_bit #(.WIDTH(1)) u_running_sync (
     .clk (pix_clk),
@@ -196,15 +241,16 @@ module frl_port (
     .clk           (pix_clk),
     .rst           (pix_rst),
     .scan_en       (scan_en),
-    .h_active      (h_active),
-    .h_total       (h_total),
-    .h_sync_start  (h_sync_start),
-    .h_sync_width  (h_sync_width),
-    .v_active      (v_active),
-    .v_total       (v_total),
-    .v_sync_start  (v_sync_start),
-    .v_sync_width  (v_sync_width),
-    .sync_polarity (sync_polarity),
+    .h_active      (timing_q[129:114]),
+    .h_total       (timing_q[113:98]),
+    .h_sync_start  (timing_q[97:82]),
+    .h_sync_width  (timing_q[81:66]),
+    .v_active      (timing_q[65:50]),
+    .v_total       (timing_q[49:34]),
+    .v_sync_start  (timing_q[33:18]),
+    .v_sync_width  (timing_q[17:2]),
+    .sync_polarity (timing_q[1:0]),
+    .timing_ready  (timing_ready_pix),
     .running       (running_pix),
     .head_valid    (head_valid),
     .head          (head),

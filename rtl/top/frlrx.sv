@@ -562,6 +562,7 @@ module frlrx (
   frl_port u_port0 (
     .core_clk           (core_clk_root),
     .core_rst           (port_rst_q[0]),
+    .cfg_rst            (cfg_reset_core_q),
     .scan_en            (scan_en),
     .pix_clk            (pix_clk_root[0]),
     .pix_rst            (pix_reset[0]),
@@ -609,6 +610,7 @@ module frlrx (
   frl_port u_port1 (
     .core_clk           (core_clk_root),
     .core_rst           (port_rst_q[1]),
+    .cfg_rst            (cfg_reset_core_q),
     .scan_en            (scan_en),
     .pix_clk            (pix_clk_root[1]),
     .pix_rst            (pix_reset[1]),

@@ -11,6 +11,7 @@ module timing_gen (
   input  logic [15:0]  v_sync_start,
   input  logic [15:0]  v_sync_width,
   input  logic [1:0]   sync_polarity,
+  input  logic         timing_ready,
   input  logic         running,
   input  logic         head_valid,
   input  logic [121:0] head,
@@ -47,11 +48,47 @@ module timing_gen (
   logic        h_window;
   logic        v_window;
   logic        data_clk;
+  logic        timing_load;
+  logic [15:0] h_active_q;
+  logic [15:0] h_total_q;
+  logic [15:0] h_sync_start_q;
+  logic [15:0] h_sync_width_q;
+  logic [15:0] v_active_q;
+  logic [15:0] v_total_q;
+  logic [15:0] v_sync_start_q;
+  logic [15:0] v_sync_width_q;
+  logic [1:0]  sync_polarity_q;
 
   assign counting = state_q != IDLE;
-  assign line_end = h_q + 16'd1 == h_total;
-  assign frame_end = line_end && v_q + 16'd1 == v_total;
-  assign active_clock = state_q == ACTIVE && h_q < h_active && v_q < v_active;
+  assign line_end = h_q + 16'd1 == h_total_q;
+  assign frame_end = line_end && v_q + 16'd1 == v_total_q;
+  assign active_clock = state_q == ACTIVE && h_q < h_active_q && v_q < v_active_q;
+
+  // Each frame runs on its own copy of the timing, taken at its start. The inputs come from the core
+  // side and change only while timing_ready is low, so the copy is taken only while it is high.
+  assign timing_load = timing_ready && (state_q == IDLE || frame_end);
+
+  always_ff @(posedge clk) begin
+    if (timing_load) begin
+      h_active_q <= h_active;
+      h_total_q <= h_total;
+      h_sync_start_q <= h_sync_start;
+      h_sync_width_q <= h_sync_width;
+      v_active_q <= v_active;
+      v_total_q <= v_total;
+      v_sync_start_q <= v_sync_start;
+      v_sync_width_q <= v_sync_width;
+    end
+  end
+
+  // sync outputs stay low until the first copy
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sync_polarity_q <= 2'b11;
+    end else if (timing_load) begin
+      sync_polarity_q <= sync_polarity;
+    end
+  end
 
   // keep draining after the port runs again until the fifo is empty, because a quick restart can end
   // before every stale entry has been popped
@@ -79,7 +116,7 @@ module timing_gen (
   end
 
   assign show = active_clock && !head_missing;
-  assign frame_ready = !draining && head_valid && head[121];
+  assign frame_ready = timing_ready && !draining && head_valid && head[121];
 
   // a stop breaks the frame even if the port runs again before the next active clock, because the entries
   // that follow are new data, and the frame underflows at that clock
@@ -143,10 +180,10 @@ module timing_gen (
   end
 
   // sync windows
-  assign h_sync_end = {1'b0, h_sync_start} + {1'b0, h_sync_width};
-  assign v_sync_end = {1'b0, v_sync_start} + {1'b0, v_sync_width};
-  assign h_window = counting && h_q >= h_sync_start && {1'b0, h_q} < h_sync_end;
-  assign v_window = counting && v_q >= v_sync_start && {1'b0, v_q} < v_sync_end;
+  assign h_sync_end = {1'b0, h_sync_start_q} + {1'b0, h_sync_width_q};
+  assign v_sync_end = {1'b0, v_sync_start_q} + {1'b0, v_sync_width_q};
+  assign h_window = counting && h_q >= h_sync_start_q && {1'b0, h_q} < h_sync_end;
+  assign v_window = counting && v_q >= v_sync_start_q && {1'b0, v_q} < v_sync_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -156,8 +193,8 @@ module timing_gen (
       frame_active <= 1'b0;
     end else begin
       vid_de <= show;
-      vid_hsync <= h_window == sync_polarity[0];
-      vid_vsync <= v_window == sync_polarity[1];
+      vid_hsync <= h_window == sync_polarity_q[0];
+      vid_vsync <= v_window == sync_polarity_q[1];
       frame_active <= state_q == ACTIVE;
     end
   end

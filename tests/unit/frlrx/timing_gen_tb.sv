@@ -36,6 +36,7 @@ module timing_gen_tb;
     .v_sync_start  (16'(V_SYNC_START)),
     .v_sync_width  (16'(V_SYNC_WIDTH)),
     .sync_polarity (sync_polarity),
+    .timing_ready  (1'b1),
     .running       (running),
     .head_valid    (head_valid),
     .head          (head),
@@ -97,6 +98,7 @@ module timing_gen_tb;
   int           shown = 0;
   int           frames = 0;
   int           stale_below = 0;
+  logic [1:0]   ref_polarity = 2'b11;
 
   always @(posedge clk) begin
     int  h;
@@ -117,6 +119,7 @@ module timing_gen_tb;
       expect_hsync <= 1'b0;
       expect_vsync <= 1'b0;
       expect_underflow <= 1'b0;
+      ref_polarity <= 2'b11;
       expect_data <= '0;
     end else begin
       if (vid_de !== expect_de || vid_hsync !== expect_hsync || vid_vsync !== expect_vsync ||
@@ -147,8 +150,12 @@ module timing_gen_tb;
       end
       hwindow = ref_state != REF_IDLE && h >= H_SYNC_START && h < H_SYNC_START + H_SYNC_WIDTH;
       vwindow = ref_state != REF_IDLE && v >= V_SYNC_START && v < V_SYNC_START + V_SYNC_WIDTH;
-      expect_hsync <= hwindow == sync_polarity[0];
-      expect_vsync <= vwindow == sync_polarity[1];
+      expect_hsync <= hwindow == ref_polarity[0];
+      expect_vsync <= vwindow == ref_polarity[1];
+      // the timing is taken while idle and at each frame end
+      if (ref_state == REF_IDLE || position == H_TOTAL * V_TOTAL - 1) begin
+        ref_polarity <= sync_polarity;
+      end
       expect_de <= active && good_head;
       expect_data <= active && good_head ? head[119:0] : '0;
       expect_underflow <= active && !good_head;
