@@ -193,7 +193,7 @@ Findings
        out of step with nothing flagged.
      - high
      - ``lane_ssb`` input on the partition, pulsed by the top for every
-       accepted SSB slot, which resets the LFSR of every lane of the port.
+       SSB slot, which resets the LFSR of every lane of the port.
      - ``workload`` (SSB bit error on lane 5)
      - passes
    * - R2-2
@@ -625,16 +625,10 @@ fixed. Each is stated in the specification where it concerns behaviour.
    * - A reset synchronizer needs its clock. If the PHY stops ``rx_clk`` while
        ``rx_rst_n`` is low, the rx side never sees the reset and the core side
        never reports the lane down.
-     - The specification requires each reset to be held for four cycles of a
-       running clock.
+     - The integration notes (resets) require each reset to be held for four
+       cycles of a running clock.
    * - The lane register bus has no timeout, so a lane that never answers
        holds the AXI4-Lite slave.
-     - open
-   * - A marker slot that fewer than three lanes show pulses no
-       ``lane_ssb``. If that slot was an SSB, the next super-block is
-       descrambled out of step with nothing flagged, until the second
-       rejected slot restarts the port. It takes bit errors in two lanes'
-       markers in one slot.
      - open
    * - At ``RS_PAR`` = 1 only about 11 cycles separate a marker slot leaving
        the lane from the next block reaching the descrambler, against the

@@ -390,11 +390,8 @@ comment in the flat constraints as well.
    * - ``core_clk`` to ``pix_clk*`` and back
      - max 1,000 ps, no hold
      - pixel FIFO Gray pointers and entries, the underflow toggle, the
-       locked and running levels
-   * - ``cfg_clk`` to ``pix_clk*``
-     - max 2,000 ps, no hold
-     - video timing registers, which may change only while the port is
-       disabled or its pixel reset is asserted
+       locked and running levels, and the timing handover (its ready and
+       acknowledgement, and the core copy of the timing registers)
    * - ``rx_clk*`` to ``scan_out*``
      - max 2,000 ps, no hold
      - each chain ends on a partition's rx chain and nothing samples

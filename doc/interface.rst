@@ -364,7 +364,7 @@ signals on its side of the boundary.
      - in
      -
      - ``core_clk``
-     - one-cycle pulse: the port accepted an SSB slot
+     - one-cycle pulse: the port took a marker slot as SSB
    * - ``lane_status``
      - out
      - 4
@@ -663,11 +663,15 @@ for port 1):
 The timing registers (``H_ACTIVE`` to ``SYNC_POLARITY``) are static. They
 may be changed only while the port is disabled or its pixel reset is
 asserted. A change at another time leaves the video output undefined until
-the next pixel reset. ``H_ACTIVE`` and ``V_ACTIVE`` must be 1 or more and at
+the next pixel reset. A frame that is being shown when they are changed is
+finished with the values it started with, and the new values apply from
+the next frame that starts. ``H_ACTIVE`` and ``V_ACTIVE`` must be 1 or more and at
 most ``H_TOTAL`` and ``V_TOTAL``, and each sync window must end within its
 total. Other values leave the video output undefined. ``UNDERFLOWS`` is
 counted in the pixel domain and crosses to ``core_clk`` by a toggle
-synchronizer, so a count appears a few cycles after the underflow.
+synchronizer, so a count appears a few cycles after the underflow. Only a
+core reset clears that synchronizer, so a pixel reset leaves the count as
+it is.
 
 Lane registers
 ==============
@@ -723,7 +727,7 @@ Lane n's registers are at 0x800 + 0x100 n, and the lane sees ``reg_addr``
      - ``LOCK_LOSSES``
      - RC
      - 0
-     - losses of header lock
+     - losses of header lock, an 18-bit slip found at a marker included
    * - 0x1C
      - ``SCRATCH``
      - RW
@@ -777,7 +781,7 @@ Where requests meet
        eight cycles, and the lane sends none for 31 cycles.
    * - A ``lane_credit`` and a ``lane_read`` in the same cycle
      - The count gains one and loses one.
-   * - An accepted SSB slot that also meets a restart cause
+   * - An SSB slot that also meets a restart cause
      - The restart wins and no ``lane_ssb`` is sent.
    * - ``fsyn_steer`` update in the cycle the port stops running or its
        pixel reset is asserted

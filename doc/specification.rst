@@ -364,6 +364,11 @@ character, shows that the lane is at the wrong half: ``k`` becomes
 No word is written to the elastic buffer until the order is fixed, and a
 loss of lock clears the order.
 
+Once the order is fixed, a marker split over two words in the same way
+shows that the offset has moved by 18 bits, which leaves every header good.
+The lane then loses lock as it does on bad headers, counts the loss and
+hunts again, and the first marker after the new lock settles the order.
+
 Training check
 --------------
 
@@ -583,7 +588,7 @@ Descrambling and output
 
 ``lane_descramble`` holds the lane's LFSR. It is set to the seed when the
 lane starts on its own SSB and again on each ``lane_ssb`` pulse, which the
-top sends when the port's vote accepts an SSB slot. After the start, the
+top sends for every SSB slot of the port. After the start, the
 lane's own SSB word does not reset the LFSR, so a lane with a damaged SSB
 word stays in step with the others. The top sends ``lane_ssb`` within
 eight cycles after the marker slot leaves the lanes, and the next block's
@@ -725,10 +730,14 @@ show that marker word (``lane_ctrl`` = 2'b11 and ``lane_data`` =
 lane misses an accepted slot when its word is not the accepted marker, and
 misses a rejected slot when its word is neither marker word.
 
-An accepted SSB slot makes the deskew pulse ``lane_ssb`` to the four lanes,
-so a lane whose SSB word was damaged restarts its descrambler with the
-others. A rejected slot pulses nothing. The parser is told of every accepted
-SSB. ``MARKER_MISSES`` counts the slots in which at least one lane missed.
+An SSB slot makes the deskew pulse ``lane_ssb`` to the four lanes, so a
+lane whose SSB word was damaged restarts its descrambler with the others. A
+rejected slot takes its kind from the lanes whose word is a marker word,
+because the two words are 16 bits apart and bit errors do not turn one into
+the other. A rejected slot in which at least one lane shows SSB and none
+shows SR is therefore an SSB slot, and it pulses ``lane_ssb`` in the same
+cycle as an accepted one. The parser is told of every ``lane_ssb``.
+``MARKER_MISSES`` counts the slots in which at least one lane missed.
 
 The port goes from WAIT or RUN to RESTART when any of the following holds.
 Every such restart is counted in ``RESTARTS``, except one caused by a
@@ -751,6 +760,8 @@ disable.
      - the lanes are out of step
    * - two consecutive slots are rejected
      - the link is lost, not damaged
+   * - a rejected slot shows neither marker word, or both
+     - the descrambler key of the next super-block is unknown
    * - one lane misses two consecutive slots
      - that lane has slipped, for example by losing an rx word, while the
        other three still carry the vote
@@ -760,7 +771,7 @@ no restart. A restart drops at least a super-block (about 3.06 us), during
 which the sink takes about 3,640 pixels, more than the rate buffer holds,
 so a restart always shows on the video output.
 
-When a restart cause and an accepted SSB fall on the same slot, the restart
+When a restart cause and an SSB slot fall on the same slot, the restart
 wins and no ``lane_ssb`` is sent.
 
 Merge and parser
@@ -772,7 +783,7 @@ striping. Marker slot words go to the vote and are not passed to the
 parser. The port word's uncorrectable flag is the OR of the four lanes'.
 
 ``superblock_parser`` takes one port word per cycle. At the port start and
-after every accepted SSB it expects a packet header, and it then follows the
+after every SSB slot it expects a packet header, and it then follows the
 packet lengths of the packet table. A port word with the uncorrectable flag
 is parsed like any other and counted in ``UNCORRECTABLE_WORDS``. A packet
 error is counted in ``PACKET_ERRORS``, the word is dropped and the next word
@@ -857,7 +868,7 @@ head underflows there. Every active clock pops one entry.
 An underflow is an active clock at which the FIFO is empty, or the first
 pop of a line that does not carry line start (and frame start on line 0).
 From an underflow on, DE is low and the pixel data zero for the rest of the
-frame, and the syncs follow the timing registers. ``UNDERFLOWS`` counts the
+frame, and the syncs follow the frame's timing. ``UNDERFLOWS`` counts the
 underflow once. Because the link goes on delivering the broken frame, the
 generator pops and drops every entry that does not carry frame start from
 the underflow on, and keeps a frame-start entry at the head. Otherwise the
@@ -874,6 +885,20 @@ clock, and is finished in blanking as above. This holds even if the port
 runs again before that clock, because the entries that follow belong to the
 new data.
 
+Each frame runs on its own copy of the timing registers, which the
+generator takes while it is idle and at the end of every frame. The core
+side keeps a copy of the registers and hands it to the pixel side by a
+handshake on ``timing_ready``. A write to a timing register drops
+``timing_ready``. Once the pixel side has seen it low, the core copy takes
+the new values and ``timing_ready`` rises again. While ``timing_ready`` is
+low at the pixel side, the generator takes no copy and starts no frame. A
+frame that is being shown when the timing is changed is therefore finished
+with the timing it started with, and the first frame that starts after the
+handover uses the new values. ``timing_ready`` is also low during a pixel
+reset, and after a core reset until the register file has left its reset.
+After a reset the syncs stay low until the first copy,
+two to three pixel clocks after ``timing_ready`` rises.
+
 Frequency steering
 ------------------
 
@@ -889,6 +914,10 @@ sample it computes:
   sum is formed in 41 bits, shifted arithmetically, and its low 32 bits are
   added to ``FSYN_NOMINAL`` modulo 2^32, so the gains must keep the
   correction within range.
+
+An update uses the values that ``FSYN_GAIN``, ``FSYN_TARGET`` and
+``FSYN_NOMINAL`` hold in its sample cycle. A write during an update applies
+from the next update.
 
 A 41-bit addition does not fit one core cycle, so every sum is formed eight
 bits a cycle over six cycles, and the products are formed by shift and add,
