@@ -637,9 +637,9 @@ fixed. Each is stated in the specification where it concerns behaviour.
    * - The integral of ``fsyn_steer`` saturates only after about 33 million
        cycles, which no test reaches.
      - untested
-   * - Two mutants of the partition are equivalent at its pins. Three
-       others, one in the partition and two at the top, are killed only by
-       unit tests that sign-off does not run. All five stay survivors of
+   * - Two mutants of the partition are equivalent at its pins. Four
+       others, one in the partition and three at the top, are killed only by
+       unit tests that sign-off does not run. All six stay survivors of
        sign-off's mutant check (see Mutant survivors).
      - within the check's bars
    * - The partition's skew met its 60 ps share by 0.1 ps at SS (run 013)
@@ -672,17 +672,18 @@ Mutant survivors
 
 Sign-off's mutant check draws 30 mutants over all modules and 20 more in
 control logic at each level. Each mutant that survived the top-level
-testbench on the frozen RTL has since been given a test that kills it or has
+testbench on the frozen RTL or its mends has been given a test that kills it or has
 been shown to be equivalent at the pins. The partition bench ``frl_lane_pins_tb`` is run by
 sign-off as an extra bench of the partition. The other new tests are unit
 tests, and ``make -C tests/unit survivors-mutated`` runs each of them on a copy
 of ``rtl/`` with its mutant applied, where it must fail.
 
-The counts below come from ``signoff run --only mutants`` at each level, on
-commit eac71e4 before the partition bench and on commit 942e4de with it. The
-draw is the same in both runs. The top's run was not repeated, because no new
-test takes part in it. At a release the extra bench does not count, and the
-partition stays at 28 of 30 and 16 of 20 by the testbench alone, above the bars
+The counts below come from ``signoff run --only mutants`` at each level on the
+RTL of commit 5481c8c, whose mends changed the draw. The partition was run
+before and after the ``window`` run of its pin bench, with the same draw. The
+top's run was not repeated, because its new test is a unit test, which
+sign-off does not run. At a release the extra bench does not count, and the
+partition stays at 28 of 30 and 15 of 20 by the testbench alone, above the bars
 of 26 and 14.
 
 .. list-table::
@@ -701,7 +702,7 @@ of 26 and 14.
      - two equivalent
    * - partition
      - control logic
-     - 16 of 20
+     - 18 of 20
      - 19 of 20
      - ``u_ltp_count`` saturation
    * - top
@@ -711,9 +712,9 @@ of 26 and 14.
      - ``MARKER_MISSES`` bit 10, merge without lane 7
    * - top
      - control logic
-     - 20 of 20
-     - 20 of 20 (not rerun)
-     - none
+     - 19 of 20
+     - 19 of 20 (not rerun)
+     - ``any_sr`` of ``port_deskew``
 
 .. list-table::
    :header-rows: 1
@@ -777,6 +778,22 @@ of 26 and 14.
      - ``MARKER_MISSES`` never sets bit 10. It takes 1,024 missed marker
        slots, one super-block (3.06 us) each, so about 3.1 ms of link.
      - ``event_counter_tb``
+   * - ``lane_align.sv:95``, bit 1 of ``window_words_q`` stuck at 1 in the
+       branch that takes the lock (partition)
+     - reachable
+     - The first check window after a lock starts at 2 and holds 30 words,
+       so bad headers in words 30 and 31 from the lock count in the next
+       window. A window of exactly 16 bad headers with two of them in its
+       last two words then keeps the lock. The bad headers in the top-level
+       testbench come in long runs, which unlock either way.
+     - ``frl_lane_pins_tb`` ``window`` (``LOCK_LOSSES`` 2 expected)
+   * - ``port_deskew.sv:146``, ``u_port0.u_deskew.any_sr`` stuck at 0 (top)
+     - reachable
+     - A rejected SR slot whose other lanes show neither marker word is
+       read as a slot of neither kind and restarts the port. The top-level
+       testbench rejects only SSB slots, where ``any_ssb`` alone gives the
+       same kind.
+     - ``port_deskew_tb``, rejected SR slot with lanes 1 and 3 damaged
    * - ``port_merge.sv:19``, ``lane_valid[3]`` stuck at 1 in ``u_port1.u_merge``
        (top)
      - reachable

@@ -98,9 +98,10 @@ modes = ["func"]
 reason = "each side of the lane also holds the other side's reset, through a two-stage synchronizer"
 
 # a bench at the partition's pins for what the top's bench does not reach: reads that resume after
-# an overflow without a restart, LANE_STATUS while the lane hunts, and UNCORRECTABLE past 255
+# an overflow without a restart, LANE_STATUS while the lane hunts, UNCORRECTABLE past 255, and the
+# end of the first check window after a lock
 [[extra_bench]]
 top = "frl_lane_pins_tb"
 files = ["tests/unit/frl_lane/frl_lane_pins_tb.sv"]
-plusargs = ["+test=hold", "+test=hunt"]
+plusargs = ["+test=hold", "+test=hunt", "+test=window"]
 timescale = "1ns/1ps"

@@ -14,7 +14,7 @@ run_test() {
   obj=$build/$2/$3
   mkdir -p "$obj"
   case $3 in
-    pins_hold | pins_hunt)
+    pins_hold | pins_hunt | pins_window)
       bench=$build/$2/pins
       if [ "$pins_built" != "$2" ]; then
         $verilate --timescale 1ns/1ps --top-module frl_lane_pins_tb -Mdir "$bench" "$rtl"/lib/*.sv "$rtl"/lane/*.sv \
@@ -28,7 +28,7 @@ run_test() {
         "$rtl/lib/sync_bit.sv" "$here/frl_lane/tb_lane_regs.sv" > "$obj/build.log" 2>&1 || { echo "FAIL $3: build, see $obj/build.log"; return; }
       "$obj/Vtb_lane_regs" > "$obj/run.log" 2>&1 || true
       passed="PASS" ;;
-    event_counter | port_merge)
+    event_counter | port_merge | port_deskew)
       $verilate --timescale 1ns/1ps --top-module "$3_tb" -Mdir "$obj" "$rtl/lib/clock_gate.sv" "$rtl/top/$3.sv" \
         "$here/frlrx/kit_cells.sv" "$here/frlrx/$3_tb.sv" > "$obj/build.log" 2>&1 || { echo "FAIL $3: build, see $obj/build.log"; return; }
       "$obj/V$3_tb" > "$obj/run.log" 2>&1 || true
@@ -61,6 +61,11 @@ mutate() {
       sed -i "s/      count <= next_count;/      count <= next_count \& ~32'h400;/" "$2/top/event_counter.sv" ;;
     merge_lane3_valid)
       sed -i "s/lane_valid == 4'hF/(lane_valid | 4'h8) == 4'hF/" "$2/top/port_merge.sv" ;;
+    window_start)
+      sed -i -e "s/^\( *\)end else if (good_a_q \&\& good_b_q) begin$/&\n\1  window_words_q <= window_words_q | 5'd2;/" \
+        -e "s/^            window_words_q <= 5'd0;$/            window_words_q <= 5'd2;/" "$lane/lane_align.sv" ;;
+    deskew_any_sr)
+      sed -i "s/assign any_sr = |is_sr_q;/assign any_sr = 1'b0;/" "$2/top/port_deskew.sv" ;;
   esac
 }
 
@@ -69,7 +74,8 @@ pins_built=
 status=0
 if [ "$1" = "--mutated" ]; then
   for pair in eb_write_enable:pins_hold offset_enable:pins_hunt uncorrectable_full:pins_hold \
-      ltp_count_wrap:lane_regs marker_misses_bit10:event_counter merge_lane3_valid:port_merge; do
+      ltp_count_wrap:lane_regs marker_misses_bit10:event_counter merge_lane3_valid:port_merge \
+      window_start:pins_window deskew_any_sr:port_deskew; do
     name=${pair%%:*}
     test=${pair#*:}
     copy=$build/$name/rtl
@@ -89,7 +95,7 @@ if [ "$1" = "--mutated" ]; then
     esac
   done
 else
-  for test in pins_hold pins_hunt lane_regs event_counter port_merge; do
+  for test in pins_hold pins_hunt pins_window lane_regs event_counter port_merge port_deskew; do
     run_test "$root/rtl" rtl "$test" > "$build/result"
     cat "$build/result"
     grep -q "^PASS" "$build/result" || status=1

@@ -155,6 +155,7 @@ module frl_lane_pins_tb;
   logic [17:0] char_queue [$];
   bit          bit_queue [$];
   int          tx_offset = 0;
+  int          tx_chars = 0;
   bit          tx_started = 1'b0;
   int          tx_superblock = 0;
   logic [15:0] tx_lfsr;
@@ -242,6 +243,7 @@ module frl_lane_pins_tb;
         push_superblock();
       end
       character = char_queue.pop_front();
+      tx_chars++;
       for (int i = 0; i < 18; i++) begin
         bit_queue.push_back(character[i]);
       end
@@ -510,6 +512,58 @@ module frl_lane_pins_tb;
     expect_register(LOCK_LOSSES, 32'hFFFF_FFFF, 32'd1);
   endtask
 
+  function automatic void push_pairs(ref logic [17:0] block [$], input int count, input bit bad_a, input bit bad_b);
+    for (int i = 0; i < count; i++) begin
+      block.push_back({16'($urandom), bad_a ? 2'b00 : 2'b01});
+      block.push_back({16'($urandom), bad_b ? 2'b00 : 2'b01});
+    end
+  endfunction
+
+  // A split SR pair drops the lock at a known word, so the relock 32 words later starts the check
+  // window at a known word too. The first window after it then holds exactly 16 bad headers, the
+  // last two of them in its last two words, and the next window none.
+  task automatic run_window();
+    logic [17:0] block [$];
+    tx_offset = 25;
+    start_lane();
+    wait_superblocks(1, 20);
+    expect_register(LOCK_LOSSES, 32'hFFFF_FFFF, 32'd0);
+
+    // split SR pair
+    block.push_back({16'($urandom), 2'b01});
+    block.push_back(SR_CHAR);
+    block.push_back(SR_CHAR);
+    block.push_back({16'($urandom), 2'b01});
+
+    // relock, then the two windows
+    push_pairs(block, 32, 1'b0, 1'b0);
+    push_pairs(block, 7, 1'b1, 1'b1);
+    push_pairs(block, 23, 1'b0, 1'b0);
+    push_pairs(block, 2, 1'b1, 1'b0);
+    push_pairs(block, 32, 1'b0, 1'b0);
+
+    // At an offset of 18 or more the transmitter has sent an odd number of characters. A filler
+    // character then goes at each end of the block to start it on a character A and to keep the
+    // pair order of the stream after it.
+    @(negedge rx_clk);
+    if (tx_chars % 2 == 1) begin
+      block.push_front({16'($urandom), 2'b01});
+      block.push_back({16'($urandom), 2'b01});
+    end
+    for (int i = block.size() - 1; i >= 0; i--) begin
+      char_queue.push_front(block[i]);
+    end
+    checking = 1'b0;
+    wait_status(3, 1'b1, 1000);
+    repeat (4) @(posedge core_clk);
+    checker_restart(0);
+
+    wait_superblocks(1, 20);
+    // one loss at the split pair, one at the end of the window
+    expect_register(LANE_STATUS, 32'h0000_3F0F, {18'd0, 6'd25, 8'h03});
+    expect_register(LOCK_LOSSES, 32'hFFFF_FFFF, 32'd2);
+  endtask
+
   initial begin
     $timeformat(-9, 3, " ns", 12);
     if ($value$plusargs("test=%s", test_name)) begin
@@ -518,6 +572,7 @@ module frl_lane_pins_tb;
     case (test_name)
       "hold": run_hold();
       "hunt": run_hunt();
+      "window": run_window();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

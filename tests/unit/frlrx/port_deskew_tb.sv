@@ -409,6 +409,21 @@ module port_deskew_tb;
       errors++;
     end
 
+    // a rejected SR slot with two lanes showing neither marker word is still an SR slot, so it must
+    // not restart the port, and the slot check above flags any lane_ssb from it
+    restarts_before = restarts;
+    misses_before = misses;
+    slot = upcoming_sr_slot();
+    corrupt[1][slot] = 1'b1;
+    corrupt[3][slot] = 1'b1;
+    wait_cycles(SLOT_WORDS * 3 * 4);
+    expect_equal("restarts after a rejected SR slot", restarts - restarts_before, 0);
+    expect_equal("misses after a rejected SR slot", misses - misses_before, 1);
+    if (!running) begin
+      $display("ERROR: rejected SR slot stopped the port");
+      errors++;
+    end
+
     // a slot that shows no marker word on any lane restarts at once
     restarts_before = restarts;
     slot = upcoming_sr_slot();
