@@ -187,7 +187,12 @@
       "+test=offsets_high",
       "+test=skew",
       "+test=faults",
-      "+test=latency"
+      "+test=latency",
+      "+test=underflow_reset",
+      "+test=timing_change",
+      "+test=fsyn_gain_write",
+      "+test=half_word_slip",
+      "+test=ssb_damaged"
     ],
     "timescale": "1ns/1ps"
   },

@@ -261,6 +261,20 @@ module frlrx_tb;
   logic [31:0] wanted_gain [PORTS];
   int target [PORTS];
 
+  // timing programmed into each port, and the timing of the frame being shown
+  typedef struct {
+    int h_active;
+    int h_total;
+    int h_sync_start;
+    int h_sync_width;
+    int v_active;
+    int v_total;
+    int v_sync_start;
+    int v_sync_width;
+  } timing_t;
+  timing_t programmed [PORTS];
+  timing_t shown [PORTS];
+
   logic [11:0] unmapped [9] = '{12'h00C, 12'h0FC, 12'h14C, 12'h24C, 12'h300, 12'h7FC, 12'h824, 12'h8FC, 12'hFFC};
   logic [7:0] lane_unmapped [7] = '{8'h24, 8'h40, 8'h80, 8'h84, 8'h9C, 8'hA0, 8'hFC};
 
@@ -421,6 +435,7 @@ module frlrx_tb;
   int insert_position [LANES];
   int flip_position [LANES];
   logic [35:0] flip_mask [LANES];
+  int slip_position [LANES];
   realtime marker_time [LANES][POSITIONS];
   int fed_position [LANES];
   int damage_lane = -1;
@@ -523,6 +538,12 @@ module frlrx_tb;
         end
         if ($realtime < garbage_until[lane]) begin
           word = {4'($urandom), 32'($urandom)};
+        end
+        // character A goes out twice, so every later word arrives half a word late
+        if (src_position[lane] == slip_position[lane]) begin
+          slip_position[lane] = -1;
+          bit_buffer[lane] |= 128'(word[17:0]) << bit_count[lane];
+          bit_count[lane] += 18;
         end
         bit_buffer[lane] |= 128'(word) << bit_count[lane];
         bit_count[lane] += 36;
@@ -781,6 +802,10 @@ module frlrx_tb;
 
     if (nominal_settle[p] > 0) begin
       nominal_settle[p]--;
+    end
+    // a pixel reset too short to count as held still clears the integral
+    if (pix_low_core[p] >= 8) begin
+      integral[p] = 0;
     end
     if (held) begin
       integral[p] = 0;
@@ -1051,6 +1076,7 @@ module frlrx_tb;
   endtask
 
   task automatic start_frame(input int p, input int q);
+    shown[p] = programmed[p];
     frame_bad[p] = 1'b0;
     line_bad[p] = 1'b0;
     video_state[p] = FRAME;
@@ -1129,9 +1155,11 @@ module frlrx_tb;
       line_bad[p] = frame_position[p] < 0;
     end
 
-    active = line_index[p] < v_active && clock_index[p] < h_active;
-    hsync_on = clock_index[p] >= h_sync_start && clock_index[p] < h_sync_start + h_sync_width;
-    vsync_on = line_index[p] >= v_sync_start && line_index[p] < v_sync_start + v_sync_width;
+    active = line_index[p] < shown[p].v_active && clock_index[p] < shown[p].h_active;
+    hsync_on = clock_index[p] >= shown[p].h_sync_start
+               && clock_index[p] < shown[p].h_sync_start + shown[p].h_sync_width;
+    vsync_on = line_index[p] >= shown[p].v_sync_start
+               && line_index[p] < shown[p].v_sync_start + shown[p].v_sync_width;
     if (hsync != (hsync_on ? polarity[p][0] : !polarity[p][0])) begin
       video_fail(p, "hsync");
     end
@@ -1166,7 +1194,7 @@ module frlrx_tb;
         video_fail(p, "no underflow at a line that lost its LINE packet");
       end
       if (frame_position[p] >= 0) begin
-        expected = expected_entry(p, sb_at(frame_position[p]), line_index[p] * h_active + clock_index[p]);
+        expected = expected_entry(p, sb_at(frame_position[p]), line_index[p] * shown[p].h_active + clock_index[p]);
         if (data != expected) begin
           video_mismatch(p, $sformatf("pixels 0x%030h, expected 0x%030h (position %0d)", data, expected,
                                       frame_position[p]));
@@ -1188,10 +1216,10 @@ module frlrx_tb;
 
     previous_line_good[p] = !line_bad[p] && !frame_underflow[p] && frame_position[p] >= 0;
     clock_index[p]++;
-    if (clock_index[p] == h_total) begin
+    if (clock_index[p] == shown[p].h_total) begin
       clock_index[p] = 0;
       line_index[p]++;
-      if (line_index[p] == v_total) begin
+      if (line_index[p] == shown[p].v_total) begin
         line_index[p] = 0;
         if (frame_position[p] >= 0) begin
           last_position[p] = frame_position[p];
@@ -1207,6 +1235,7 @@ module frlrx_tb;
           line_in_frame[p] = 1'b0;
           video_state[p] = IDLE;
         end else begin
+          shown[p] = programmed[p];
           frame_position[p] = -2;
           expected_underflow[p] = -1;
           frame_bad[p] = 1'b0;
@@ -1246,6 +1275,10 @@ module frlrx_tb;
     fsyn_target = int'(expect_memory[11]);
     idle_words = int'(expect_memory[13]);
     entries_per_frame = h_active * v_active;
+    for (int p = 0; p < PORTS; p++) begin
+      programmed[p] = '{h_active, h_total, h_sync_start, h_sync_width, v_active, v_total, v_sync_start, v_sync_width};
+      shown[p] = programmed[p];
+    end
     // a frame can show only once the block holding its first line is complete
     head_block = int'(expect_memory[12]) / 251 + 1;
     frame_delay = 765.0 * head_block - 150.0;
@@ -1256,12 +1289,12 @@ module frlrx_tb;
   endtask
 
   task automatic program_port(input int p);
-    axi_write(port_reg(p, H_ACTIVE), 32'(h_active));
-    axi_write(port_reg(p, H_TOTAL), 32'(h_total));
-    axi_write(port_reg(p, H_SYNC), {16'(h_sync_width), 16'(h_sync_start)});
-    axi_write(port_reg(p, V_ACTIVE), 32'(v_active));
-    axi_write(port_reg(p, V_TOTAL), 32'(v_total));
-    axi_write(port_reg(p, V_SYNC), {16'(v_sync_width), 16'(v_sync_start)});
+    axi_write(port_reg(p, H_ACTIVE), 32'(programmed[p].h_active));
+    axi_write(port_reg(p, H_TOTAL), 32'(programmed[p].h_total));
+    axi_write(port_reg(p, H_SYNC), {16'(programmed[p].h_sync_width), 16'(programmed[p].h_sync_start)});
+    axi_write(port_reg(p, V_ACTIVE), 32'(programmed[p].v_active));
+    axi_write(port_reg(p, V_TOTAL), 32'(programmed[p].v_total));
+    axi_write(port_reg(p, V_SYNC), {16'(programmed[p].v_sync_width), 16'(programmed[p].v_sync_start)});
     set_polarity(p, wanted_polarity[p]);
     set_nominal(p, 32'h3F80_0000 + 32'(p) * 32'h0100_4000);
     axi_write(port_reg(p, FSYN_GAIN), gain[p]);
@@ -2372,8 +2405,9 @@ module frlrx_tb;
     for (int n = 4; n < 8; n++) begin
       flip_mask[n] = 36'h0_0010_0000;
     end
-    // without a voted SSB the lanes keep their descramblers running, so that super-block is garbage
-    tolerant[1] = 2;
+    // the first slot still shows SSB on lanes 4 and 5, so its super-block must descramble whole, and only
+    // the restart at the second may break a frame
+    tolerant[1] = 1;
     wait_word(1, q + 2, 0);
     expected_link[1] = ANY;
     for (int n = 4; n < 8; n++) begin
@@ -2399,6 +2433,350 @@ module frlrx_tb;
     end
   endtask
 
+  // disables port 0 and enables it again at line 10 of a frame, so that frame underflows once
+  task automatic break_frame(input int frames);
+    int q;
+    while (!(video_state[0] == FRAME && line_index[0] == 10)) begin
+      @(negedge pix_clk[0]);
+    end
+    tolerant[0] = 1;
+    expected_link[0] = ANY;
+    for (int n = 0; n < 4; n++) begin
+      expected_lane[n] = ANY;
+    end
+    q = port_fed_position(0);
+    axi_write(REG_CONTROL, 32'h0);
+    axi_write(REG_CONTROL, 32'h1);
+    wait_start(0, q + 1, q + 2, "after a disable in mid-frame");
+    q = start_position(0);
+    wait_frame_good(0, q, $realtime + 12000.0);
+    tolerant[0] = 0;
+    for (int i = 1; i < frames; i++) begin
+      wait_frame_good(0, q + i, $realtime + 6000.0);
+    end
+  endtask
+
+  task automatic pixel_reset_count(input realtime low_time, input int underflows);
+    int q;
+    int found;
+    if (underflows_seen[0] != underflows) begin
+      fail($sformatf("port 0 showed %0d underflows before its pixel reset, expected %0d", underflows_seen[0],
+                     underflows));
+    end
+    check_read(port_reg(0, UNDERFLOWS), 32'(underflows_seen[0]), "port 0 UNDERFLOWS before a pixel reset");
+    q = port_fed_position(0);
+    #0.71;
+    pix_rst_n[0] = 1'b0;
+    #(low_time);
+    pix_rst_n[0] = 1'b1;
+    #200.0;
+    check_read(port_reg(0, UNDERFLOWS), 32'(underflows_seen[0]),
+               $sformatf("port 0 UNDERFLOWS 200 ns after a %0.0f ns pixel reset, from a count of %0d", low_time,
+                         underflows));
+    wait_frame_after(0, q, $realtime + 8000.0, found);
+    if (found < 0) begin
+      fail("port 0 showed no frame after its pixel reset");
+    end
+  endtask
+
+  // a pixel reset must not add to UNDERFLOWS, whatever the count of underflows since the last one
+  task automatic run_underflow_reset();
+    for (int n = 4; n < 8; n++) begin
+      expected_lane[n] = ANY;
+    end
+    bring_up(2'b01);
+    wait_start(0, 0, 0, "first start");
+
+    break_frame(2);
+    pixel_reset_count(15.0, 1);
+
+    axi_write(port_reg(0, UNDERFLOWS), 32'h0);
+    underflows_seen[0] = 0;
+    break_frame(1);
+    pixel_reset_count(300.0, 1);
+
+    axi_write(port_reg(0, UNDERFLOWS), 32'h0);
+    underflows_seen[0] = 0;
+    break_frame(1);
+    break_frame(1);
+    pixel_reset_count(15.0, 2);
+  endtask
+
+  // waits for a good frame of any position after q
+  task automatic wait_frame_after(input int p, input int q, input realtime limit, output int found);
+    found = -1;
+    while (found < 0 && $realtime < limit) begin
+      @(negedge pix_clk[p]);
+      for (int position = q + 1; position < POSITIONS; position++) begin
+        if (good_position[p][position]) begin
+          found = position;
+        end
+      end
+    end
+  endtask
+
+  // The port runs a longer timing, is disabled in mid-frame and gets the case's timing while the stopped
+  // frame is beyond the new totals. It is enabled again once that frame has ended in the old timing.
+  task automatic change_timing(input int p, input int stop_line, input int write_line, input int write_clock,
+                               ref logic [1:0] control);
+    int q;
+    int found;
+    realtime limit;
+    wait_frame_good(p, start_position(p), $realtime + 12000.0);
+    while (!(video_state[p] == FRAME && line_index[p] == stop_line && clock_index[p] == write_clock)) begin
+      @(negedge pix_clk[p]);
+    end
+    tolerant[p] = 1;
+    expected_link[p] = ANY;
+    for (int n = 4 * p; n < 4 * p + 4; n++) begin
+      expected_lane[n] = ANY;
+    end
+    control[p] = 1'b0;
+    axi_write(REG_CONTROL, {30'd0, control});
+
+    while (!(line_index[p] >= write_line && clock_index[p] == write_clock)) begin
+      @(negedge pix_clk[p]);
+    end
+    axi_write(port_reg(p, H_TOTAL), 32'(h_total));
+    axi_write(port_reg(p, V_TOTAL), 32'(v_total));
+    axi_write(port_reg(p, H_SYNC), {16'(h_sync_width), 16'(h_sync_start)});
+    axi_write(port_reg(p, V_SYNC), {16'(v_sync_width), 16'(v_sync_start)});
+    programmed[p] = '{h_active, h_total, h_sync_start, h_sync_width, v_active, v_total, v_sync_start, v_sync_width};
+    while (video_state[p] == FRAME) begin
+      @(negedge pix_clk[p]);
+    end
+
+    // the next SSB (3.1 us), RB_START entries (0.6 us), one frame of the new timing (3.1 us) and margin
+    q = port_fed_position(p);
+    control[p] = 1'b1;
+    axi_write(REG_CONTROL, {30'd0, control});
+    limit = $realtime + 8000.0;
+    wait_frame_after(p, q, limit, found);
+    if (found < 0) begin
+      fail($sformatf("port %0d showed no frame of the new timing within 8 us of the enable", p));
+      return;
+    end
+    expected_link[p] = HIGH;
+    for (int n = 4 * p; n < 4 * p + 4; n++) begin
+      expected_lane[n] = HIGH;
+    end
+    tolerant[p] = 0;
+    wait_frame_good(p, found + 1, $realtime + 4000.0);
+  endtask
+
+  task automatic run_timing_change();
+    logic [1:0] control = 2'b11;
+    programmed[0].h_total = 36;
+    programmed[0].h_sync_start = 30;
+    programmed[1].v_total = 40;
+    programmed[1].v_sync_start = 36;
+    programmed[1].v_sync_width = 2;
+    bring_up(2'b11);
+    fork
+      wait_start(0, 0, 0, "first start");
+      wait_start(1, 0, 0, "first start");
+    join
+    fork
+      change_timing(0, 1, 2, 28, control);
+      change_timing(1, 10, 36, 0, control);
+    join
+  endtask
+
+  function automatic int update_cycles(input logic [31:0] value);
+    return 39 + 7 * ($countones(value[7:0]) + $countones(value[15:8])) + int'(value[20:16]);
+  endfunction
+
+  function automatic logic [31:0] pi_word(input logic [31:0] value, input longint error, input longint sum);
+    longint product = longint'(value[7:0]) * error + longint'(value[15:8]) * sum;
+    return nominal[0] + 32'(product >>> value[20:16]);
+  endfunction
+
+  // waits for the next fsyn0_load, and returns once the monitor has counted its cycle
+  task automatic wait_fsyn_load(output longint cycle, output logic [31:0] word);
+    do begin
+      @(negedge core_clk);
+    end while (!fsyn_load[0]);
+    word = fsyn_word[0];
+    @(posedge core_clk);
+    cycle = core_cycle;
+  endtask
+
+  // FSYN_GAIN written while an update is in progress: the update uses the values of its sample cycle
+  task automatic run_fsyn_gain_write();
+    localparam logic [31:0] OLD_GAIN = 32'h0014_F16F;
+    localparam logic [31:0] NEW_GAIN = 32'h000E_DA2D;
+    int q;
+    int fill;
+    int value;
+    longint error;
+    longint sum;
+    longint cycle;
+    longint sample;
+    logic [31:0] word;
+    logic [31:0] expected;
+
+    // a target of 512 against a still fill of about 200 entries builds a large integral in a few updates
+    release_resets(1'b1, 1'b1);
+    for (int p = 0; p < PORTS; p++) begin
+      gain[p] = wanted_gain[p];
+      target[p] = p == 0 ? RB_ENTRIES : fsyn_target;
+      program_port(p);
+    end
+    axi_write(port_reg(0, RB_START), 32'd500);
+    axi_write(REG_CONTROL, 32'h3);
+    fork
+      wait_start(0, 0, 0, "first start");
+      wait_start(1, 0, 0, "first start");
+    join
+
+    // port 0's lanes stop after the first block, so its fill stays below RB_START and nothing is read
+    q = start_position(0);
+    for (int n = 0; n < 4; n++) begin
+      freeze_at[n] = q * SB_WORDS + 300;
+    end
+    for (int n = 0; n < 4; n++) begin
+      while (!rx_clock_hold[n]) begin
+        @(negedge core_clk);
+      end
+    end
+    repeat (200) @(negedge core_clk);
+    axi_read(port_reg(0, RB_FILL), word);
+    fill = int'(word);
+    repeat (10) wait_fsyn_load(cycle, word);
+    check_range(port_reg(0, RB_FILL), fill, fill, "port 0 RB_FILL with its lanes stopped", value);
+    if (fill == 0 || fill >= 500) begin
+      fail($sformatf("port 0 RB_FILL %0d with its lanes stopped, expected 1 to 499", fill));
+    end
+    error = longint'(fill) - RB_ENTRIES;
+
+    // with the reset gains the monitor follows the integral exactly
+    wait_fsyn_load(cycle, word);
+    @(negedge core_clk);
+    @(posedge core_clk);
+    sum = integral[0];
+    expected = pi_word(gain[0], error, sum);
+    if (word != expected) begin
+      fail($sformatf("fsyn0_word 0x%08h with a still fill of %0d, expected 0x%08h (integral %0d)", word, fill,
+                     expected, sum));
+    end
+    // The monitor expects updates 1,024 cycles apart, so its reference moves with the update's length,
+    // which the gains set.
+    sample = cycle - update_cycles(gain[0]) + FSYN_PERIOD;
+    last_update_cycle[0] += update_cycles(OLD_GAIN) - update_cycles(gain[0]);
+    gain[0] = OLD_GAIN;
+    axi_write(port_reg(0, FSYN_GAIN), OLD_GAIN);
+
+    // the write reaches the register seven core cycles after it starts
+    while (core_cycle < sample + 24) begin
+      @(negedge core_clk);
+    end
+    fork
+      axi_write(port_reg(0, FSYN_GAIN), NEW_GAIN);
+      begin
+        wait_fsyn_load(cycle, word);
+        last_update_cycle[0] = sample + update_cycles(NEW_GAIN);
+      end
+    join
+    gain[0] = NEW_GAIN;
+    sum += error;
+    expected = pi_word(OLD_GAIN, error, sum);
+    if (word != expected) begin
+      fail($sformatf("fsyn0_word 0x%08h from a sample 31 cycles before a FSYN_GAIN write, expected 0x%08h %s", word,
+                     expected, $sformatf("with the old gains (error %0d, integral %0d)", error, sum)));
+    end
+
+    wait_fsyn_load(cycle, word);
+    sum += error;
+    expected = pi_word(NEW_GAIN, error, sum);
+    if (word != expected) begin
+      fail($sformatf("fsyn0_word 0x%08h from the next update, expected 0x%08h %s", word, expected,
+                     $sformatf("with the new gains (error %0d, integral %0d)", error, sum)));
+    end
+  endtask
+
+  // lane 7 repeats one character in mid-traffic and keeps valid headers at the wrong half of the word
+  task automatic run_half_word_slip();
+    realtime limit;
+    int q;
+    int found;
+    int restarts;
+    bring_up(2'b11);
+    fork
+      wait_start(0, 0, 0, "first start");
+      wait_start(1, 0, 0, "first start");
+    join
+    limit = $realtime + 12000.0;
+    wait_frame_good(1, 1, limit);
+    check_read(port_reg(1, RESTARTS), 32'h0, "port 1 RESTARTS before the slip");
+
+    q = port_fed_position(1) + 1;
+    slip_position[7] = lane_skew[7] + training_words + q * SB_WORDS + 500;
+    wait_word(1, q, 400);
+    tolerant[1] = 2;
+    expected_link[1] = ANY;
+    for (int n = 4; n < 8; n++) begin
+      expected_lane[n] = ANY;
+    end
+    while (slip_position[7] >= 0) begin
+      @(negedge rx_clk[7]);
+    end
+
+    wait_frame_after(1, q, $realtime + 20000.0, found);
+    if (found < 0) begin
+      fail("port 1 showed no good frame within 20 us of the half-word slip on lane 7");
+    end
+    check_read(lane_reg(7, LANE_STATUS), 32'h3, "lane 7 LANE_STATUS after the slip", 32'hF);
+    check_read(port_reg(1, PORT_STATUS), 32'h3F, "port 1 PORT_STATUS after the slip", 32'h3F);
+    check_range(port_reg(1, RESTARTS), 0, 3, "port 1 RESTARTS after the slip", restarts);
+    if (found < 0) begin
+      return;
+    end
+
+    // the port must stay up from here on
+    tolerant[1] = 0;
+    expected_link[1] = HIGH;
+    for (int n = 4; n < 8; n++) begin
+      expected_lane[n] = HIGH;
+    end
+    limit = $realtime + 7000.0;
+    wait_frame_good(1, found + 2, limit);
+    check_read(port_reg(1, RESTARTS), 32'(restarts), "port 1 RESTARTS two frames after it ran again");
+    check_read(lane_reg(7, LANE_STATUS), 32'h3, "lane 7 LANE_STATUS two frames after it ran again", 32'hF);
+    check_read(port_reg(0, RESTARTS), 32'h0, "port 0 RESTARTS");
+  endtask
+
+  // lanes 0 and 2 each get one bit wrong in the SSB slot of position 3, which is rejected. Super-block 3
+  // carries the tail of frame 2 and the head of frame 3, and frame 4 follows an SR.
+  task automatic run_ssb_damaged();
+    int first [PORTS];
+    realtime limit;
+    flip_position[0] = 3;
+    flip_mask[0] = 36'h0_0000_0020;
+    flip_position[2] = 3;
+    flip_mask[2] = 36'h0_4000_0000;
+    bring_up(2'b11);
+    fork
+      wait_start(0, 1, 1, "first SSB after an SR");
+      wait_start(1, 1, 1, "first SSB after an SR");
+    join
+    for (int p = 0; p < PORTS; p++) begin
+      first[p] = start_position(p);
+    end
+    limit = $realtime + 25000.0;
+    wait_frame_good(0, 5, limit);
+    wait_frame_good(1, 5, limit);
+    for (int q = 1; q <= 5; q++) begin
+      if (!good_position[0][q]) begin
+        fail($sformatf("port 0 frame of position %0d not shown as sent", q));
+      end
+    end
+    check_port_registers(0, 0, 0, 1, 1, first[0], 1'b1);
+    check_port_registers(1, 0, 0, 0, 0, first[1], 1'b1);
+    for (int n = 0; n < LANES; n++) begin
+      check_lane_registers(n, lane_offset[n], 1'b1, first[n / 4], 0, 1'b1);
+    end
+  endtask
+
   // settings of each run
 
   task automatic set_defaults();
@@ -2418,6 +2796,7 @@ module frlrx_tb;
       lane_offset[n] = 0;
       flip_position[n] = -1;
       flip_mask[n] = '0;
+      slip_position[n] = -1;
       garbage_until[n] = 0;
       fed_position[n] = -1;
       rx_missed[n] = 0;
@@ -2539,6 +2918,12 @@ module frlrx_tb;
         damage_first = 1;
         damage_last = 9;
       end
+      "underflow_reset", "timing_change", "fsyn_gain_write", "half_word_slip": begin
+        case_name = "sweep";
+      end
+      "ssb_damaged": begin
+        case_name = "workload";
+      end
       "latency": begin
         case_name = "latency";
         for (int n = 0; n < LANES; n++) begin
@@ -2570,6 +2955,11 @@ module frlrx_tb;
       "skew": run_skew();
       "faults": run_faults();
       "latency": run_latency();
+      "underflow_reset": run_underflow_reset();
+      "timing_change": run_timing_change();
+      "fsyn_gain_write": run_fsyn_gain_write();
+      "half_word_slip": run_half_word_slip();
+      "ssb_damaged": run_ssb_damaged();
       default: ;
     endcase
 
