@@ -188,11 +188,8 @@
       "+test=skew",
       "+test=faults",
       "+test=latency",
-      "+test=underflow_reset",
-      "+test=timing_change",
-      "+test=fsyn_gain_write",
-      "+test=half_word_slip",
-      "+test=ssb_damaged"
+      "+test=video_registers",
+      "+test=link_damage"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2433,73 +2433,99 @@ module frlrx_tb;
     end
   endtask
 
-  // disables port 0 and enables it again at line 10 of a frame, so that frame underflows once
-  task automatic break_frame(input int frames);
-    int q;
-    while (!(video_state[0] == FRAME && line_index[0] == 10)) begin
-      @(negedge pix_clk[0]);
+  // Both ports' enables, written together. The value is taken once the bus is won, so that a write for
+  // one port never restores a stale bit of the other.
+  logic [1:0] port_enable = '0;
+
+  task automatic write_control();
+    axi_lock();
+    @(negedge cfg_clk_out);
+    axi_write_phase(REG_CONTROL, {30'd0, port_enable}, 4'hF);
+    axi_busy = 1'b0;
+  endtask
+
+  // Takes the bus 1 to 24 pixel clocks before the given clock of the port's frame. A write planned
+  // there then starts on time even when the other port's run has an access queued.
+  task automatic lock_before(input int p, input int line, input int clock, output bit locked);
+    realtime limit = $realtime + 8000.0;
+    int distance;
+    locked = 1'b0;
+    do begin
+      @(negedge pix_clk[p]);
+      distance = (line - line_index[p]) * shown[p].h_total + clock - clock_index[p];
+    end while (!(video_state[p] == FRAME && distance > 0 && distance <= 24) && $realtime < limit);
+    if ($realtime >= limit) begin
+      fail($sformatf("port %0d showed no line %0d clock %0d within 8 us", p, line, clock));
+      return;
     end
-    tolerant[0] = 1;
-    expected_link[0] = ANY;
-    for (int n = 0; n < 4; n++) begin
+    axi_lock();
+    locked = 1'b1;
+  endtask
+
+  // disables the port and enables it again at line 10 of a frame, so that frame underflows once
+  task automatic break_frame(input int p, input int frames);
+    int q;
+    while (!(video_state[p] == FRAME && line_index[p] == 10)) begin
+      @(negedge pix_clk[p]);
+    end
+    tolerant[p] = 1;
+    expected_link[p] = ANY;
+    for (int n = 4 * p; n < 4 * p + 4; n++) begin
       expected_lane[n] = ANY;
     end
-    q = port_fed_position(0);
-    axi_write(REG_CONTROL, 32'h0);
-    axi_write(REG_CONTROL, 32'h1);
-    wait_start(0, q + 1, q + 2, "after a disable in mid-frame");
-    q = start_position(0);
-    wait_frame_good(0, q, $realtime + 12000.0);
-    tolerant[0] = 0;
+    q = port_fed_position(p);
+    port_enable[p] = 1'b0;
+    write_control();
+    port_enable[p] = 1'b1;
+    write_control();
+    wait_start(p, q + 1, q + 2, "after a disable in mid-frame");
+    q = start_position(p);
+    wait_frame_good(p, q, $realtime + 12000.0);
+    tolerant[p] = 0;
     for (int i = 1; i < frames; i++) begin
-      wait_frame_good(0, q + i, $realtime + 6000.0);
+      wait_frame_good(p, q + i, $realtime + 6000.0);
     end
   endtask
 
-  task automatic pixel_reset_count(input realtime low_time, input int underflows);
+  task automatic pixel_reset_count(input int p, input realtime low_time, input int underflows);
     int q;
     int found;
-    if (underflows_seen[0] != underflows) begin
-      fail($sformatf("port 0 showed %0d underflows before its pixel reset, expected %0d", underflows_seen[0],
+    if (underflows_seen[p] != underflows) begin
+      fail($sformatf("port %0d showed %0d underflows before its pixel reset, expected %0d", p, underflows_seen[p],
                      underflows));
     end
-    check_read(port_reg(0, UNDERFLOWS), 32'(underflows_seen[0]), "port 0 UNDERFLOWS before a pixel reset");
-    q = port_fed_position(0);
+    check_read(port_reg(p, UNDERFLOWS), 32'(underflows_seen[p]),
+               $sformatf("port %0d UNDERFLOWS before a pixel reset", p));
+    q = port_fed_position(p);
     #0.71;
-    pix_rst_n[0] = 1'b0;
+    pix_rst_n[p] = 1'b0;
     #(low_time);
-    pix_rst_n[0] = 1'b1;
+    pix_rst_n[p] = 1'b1;
     #200.0;
-    check_read(port_reg(0, UNDERFLOWS), 32'(underflows_seen[0]),
-               $sformatf("port 0 UNDERFLOWS 200 ns after a %0.0f ns pixel reset, from a count of %0d", low_time,
+    check_read(port_reg(p, UNDERFLOWS), 32'(underflows_seen[p]),
+               $sformatf("port %0d UNDERFLOWS 200 ns after a %0.0f ns pixel reset, from a count of %0d", p, low_time,
                          underflows));
-    wait_frame_after(0, q, $realtime + 8000.0, found);
+    wait_frame_after(p, q, $realtime + 8000.0, found);
     if (found < 0) begin
-      fail("port 0 showed no frame after its pixel reset");
+      fail($sformatf("port %0d showed no frame after its pixel reset", p));
     end
   endtask
 
   // a pixel reset must not add to UNDERFLOWS, whatever the count of underflows since the last one
-  task automatic run_underflow_reset();
-    for (int n = 4; n < 8; n++) begin
-      expected_lane[n] = ANY;
-    end
-    bring_up(2'b01);
-    wait_start(0, 0, 0, "first start");
+  task automatic underflow_reset(input int p);
+    break_frame(p, 2);
+    pixel_reset_count(p, 15.0, 1);
 
-    break_frame(2);
-    pixel_reset_count(15.0, 1);
+    axi_write(port_reg(p, UNDERFLOWS), 32'h0);
+    underflows_seen[p] = 0;
+    break_frame(p, 1);
+    pixel_reset_count(p, 300.0, 1);
 
-    axi_write(port_reg(0, UNDERFLOWS), 32'h0);
-    underflows_seen[0] = 0;
-    break_frame(1);
-    pixel_reset_count(300.0, 1);
-
-    axi_write(port_reg(0, UNDERFLOWS), 32'h0);
-    underflows_seen[0] = 0;
-    break_frame(1);
-    break_frame(1);
-    pixel_reset_count(15.0, 2);
+    axi_write(port_reg(p, UNDERFLOWS), 32'h0);
+    underflows_seen[p] = 0;
+    break_frame(p, 1);
+    break_frame(p, 1);
+    pixel_reset_count(p, 15.0, 2);
   endtask
 
   // waits for a good frame of any position after q
@@ -2515,14 +2541,23 @@ module frlrx_tb;
     end
   endtask
 
-  // The port runs a longer timing, is disabled in mid-frame and gets the case's timing while the stopped
-  // frame is beyond the new totals. It is enabled again once that frame has ended in the old timing.
+  // The port runs a longer timing, is disabled in mid-frame and gets a shorter one while the stopped
+  // frame is beyond the new total. It is enabled again once that frame has ended in the old timing.
   task automatic change_timing(input int p, input int stop_line, input int write_line, input int write_clock,
-                               ref logic [1:0] control);
+                               input timing_t next);
     int q;
     int found;
+    bit locked;
     realtime limit;
-    wait_frame_good(p, start_position(p), $realtime + 12000.0);
+    q = start_position(p);
+    wait_frame_good(p, q, $realtime + 12000.0);
+    if (!good_position[p][q]) begin
+      return;
+    end
+    lock_before(p, stop_line, write_clock, locked);
+    if (!locked) begin
+      return;
+    end
     while (!(video_state[p] == FRAME && line_index[p] == stop_line && clock_index[p] == write_clock)) begin
       @(negedge pix_clk[p]);
     end
@@ -2531,25 +2566,36 @@ module frlrx_tb;
     for (int n = 4 * p; n < 4 * p + 4; n++) begin
       expected_lane[n] = ANY;
     end
-    control[p] = 1'b0;
-    axi_write(REG_CONTROL, {30'd0, control});
+    port_enable[p] = 1'b0;
+    @(negedge cfg_clk_out);
+    axi_write_phase(REG_CONTROL, {30'd0, port_enable}, 4'hF);
+    axi_busy = 1'b0;
 
+    lock_before(p, write_line, write_clock, locked);
+    if (!locked) begin
+      return;
+    end
     while (!(line_index[p] >= write_line && clock_index[p] == write_clock)) begin
       @(negedge pix_clk[p]);
     end
-    axi_write(port_reg(p, H_TOTAL), 32'(h_total));
-    axi_write(port_reg(p, V_TOTAL), 32'(v_total));
-    axi_write(port_reg(p, H_SYNC), {16'(h_sync_width), 16'(h_sync_start)});
-    axi_write(port_reg(p, V_SYNC), {16'(v_sync_width), 16'(v_sync_start)});
-    programmed[p] = '{h_active, h_total, h_sync_start, h_sync_width, v_active, v_total, v_sync_start, v_sync_width};
+    @(negedge cfg_clk_out);
+    axi_write_phase(port_reg(p, H_TOTAL), 32'(next.h_total), 4'hF);
+    @(negedge cfg_clk_out);
+    axi_write_phase(port_reg(p, V_TOTAL), 32'(next.v_total), 4'hF);
+    @(negedge cfg_clk_out);
+    axi_write_phase(port_reg(p, H_SYNC), {16'(next.h_sync_width), 16'(next.h_sync_start)}, 4'hF);
+    @(negedge cfg_clk_out);
+    axi_write_phase(port_reg(p, V_SYNC), {16'(next.v_sync_width), 16'(next.v_sync_start)}, 4'hF);
+    axi_busy = 1'b0;
+    programmed[p] = next;
     while (video_state[p] == FRAME) begin
       @(negedge pix_clk[p]);
     end
 
     // the next SSB (3.1 us), RB_START entries (0.6 us), one frame of the new timing (3.1 us) and margin
     q = port_fed_position(p);
-    control[p] = 1'b1;
-    axi_write(REG_CONTROL, {30'd0, control});
+    port_enable[p] = 1'b1;
+    write_control();
     limit = $realtime + 8000.0;
     wait_frame_after(p, q, limit, found);
     if (found < 0) begin
@@ -2564,22 +2610,19 @@ module frlrx_tb;
     wait_frame_good(p, found + 1, $realtime + 4000.0);
   endtask
 
-  task automatic run_timing_change();
-    logic [1:0] control = 2'b11;
-    programmed[0].h_total = 36;
-    programmed[0].h_sync_start = 30;
-    programmed[1].v_total = 40;
-    programmed[1].v_sync_start = 36;
-    programmed[1].v_sync_width = 2;
-    bring_up(2'b11);
-    fork
-      wait_start(0, 0, 0, "first start");
-      wait_start(1, 0, 0, "first start");
-    join
-    fork
-      change_timing(0, 1, 2, 28, control);
-      change_timing(1, 10, 36, 0, control);
-    join
+  // stops the port, waits for its last frame to end and leaves it stopped for new settings
+  task automatic stop_port(input int p);
+    tolerant[p] = 1;
+    expected_link[p] = ANY;
+    for (int n = 4 * p; n < 4 * p + 4; n++) begin
+      expected_lane[n] = ANY;
+    end
+    port_enable[p] = 1'b0;
+    write_control();
+    wait_stop(p, $realtime + 4000.0);
+    while (video_state[p] == FRAME) begin
+      @(negedge pix_clk[p]);
+    end
   endtask
 
   function automatic int update_cycles(input logic [31:0] value);
@@ -2601,8 +2644,9 @@ module frlrx_tb;
     cycle = core_cycle;
   endtask
 
-  // FSYN_GAIN written while an update is in progress: the update uses the values of its sample cycle
-  task automatic run_fsyn_gain_write();
+  // FSYN_GAIN written while an update of port 0 is in progress: the update uses the values of its
+  // sample cycle. Port 0 restarts with FSYN_TARGET 512 and RB_START 500, and its lanes then stop for good.
+  task automatic fsyn_gain_write();
     localparam logic [31:0] OLD_GAIN = 32'h0014_F16F;
     localparam logic [31:0] NEW_GAIN = 32'h000E_DA2D;
     int q;
@@ -2616,18 +2660,15 @@ module frlrx_tb;
     logic [31:0] expected;
 
     // a target of 512 against a still fill of about 200 entries builds a large integral in a few updates
-    release_resets(1'b1, 1'b1);
-    for (int p = 0; p < PORTS; p++) begin
-      gain[p] = wanted_gain[p];
-      target[p] = p == 0 ? RB_ENTRIES : fsyn_target;
-      program_port(p);
-    end
+    stop_port(0);
+    target[0] = RB_ENTRIES;
+    axi_write(port_reg(0, FSYN_TARGET), 32'(RB_ENTRIES));
     axi_write(port_reg(0, RB_START), 32'd500);
-    axi_write(REG_CONTROL, 32'h3);
-    fork
-      wait_start(0, 0, 0, "first start");
-      wait_start(1, 0, 0, "first start");
-    join
+    q = port_fed_position(0);
+    port_enable[0] = 1'b1;
+    write_control();
+    wait_start(0, q + 1, q + 2, "with RB_START 500");
+    tolerant[0] = 0;
 
     // port 0's lanes stop after the first block, so its fill stays below RB_START and nothing is read
     q = start_position(0);
@@ -2666,12 +2707,21 @@ module frlrx_tb;
     gain[0] = OLD_GAIN;
     axi_write(port_reg(0, FSYN_GAIN), OLD_GAIN);
 
-    // the write reaches the register seven core cycles after it starts
+    // The bus is held from 40 cycles before the sample, so that an access of port 1 cannot delay the
+    // write, which reaches the register seven core cycles after it starts.
+    while (core_cycle < sample - 40) begin
+      @(negedge core_clk);
+    end
+    axi_lock();
     while (core_cycle < sample + 24) begin
       @(negedge core_clk);
     end
     fork
-      axi_write(port_reg(0, FSYN_GAIN), NEW_GAIN);
+      begin
+        @(negedge cfg_clk_out);
+        axi_write_phase(port_reg(0, FSYN_GAIN), NEW_GAIN, 4'hF);
+        axi_busy = 1'b0;
+      end
       begin
         wait_fsyn_load(cycle, word);
         last_update_cycle[0] = sample + update_cycles(NEW_GAIN);
@@ -2694,22 +2744,48 @@ module frlrx_tb;
     end
   endtask
 
-  // lane 7 repeats one character in mid-traffic and keeps valid headers at the wrong half of the word
-  task automatic run_half_word_slip();
-    realtime limit;
-    int q;
-    int found;
-    int restarts;
-    bring_up(2'b11);
+  // Port 0 starts on 36 clocks a line and 35 lines a frame, is stopped and given 26 clocks and 40 lines,
+  // then is stopped again and given the case's 26 and 35, and ends with the FSYN_GAIN write. Port 1
+  // meanwhile breaks frames and takes pixel resets.
+  task automatic run_video_registers();
+    timing_t standard = '{h_active, h_total, h_sync_start, h_sync_width, v_active, v_total, v_sync_start, v_sync_width};
+    timing_t longer = standard;
+    programmed[0].h_total = 36;
+    programmed[0].h_sync_start = 30;
+    longer.v_total = 40;
+    longer.v_sync_start = 36;
+    longer.v_sync_width = 2;
+    port_enable = 2'b11;
+    bring_up(port_enable);
     fork
       wait_start(0, 0, 0, "first start");
       wait_start(1, 0, 0, "first start");
     join
+    fork
+      begin
+        change_timing(0, 1, 2, 28, longer);
+        change_timing(0, 10, 36, 0, standard);
+        fsyn_gain_write();
+      end
+      underflow_reset(1);
+    join
+  endtask
+
+  // lane 7 repeats one character in mid-traffic and keeps valid headers at the wrong half of the word
+  task automatic half_word_slip();
+    realtime limit;
+    int q;
+    int found;
+    int restarts;
     limit = $realtime + 12000.0;
     wait_frame_good(1, 1, limit);
     check_read(port_reg(1, RESTARTS), 32'h0, "port 1 RESTARTS before the slip");
 
+    // the slip falls in the super-block before an SSB
     q = port_fed_position(1) + 1;
+    if (!is_ssb(q + 1)) begin
+      q++;
+    end
     slip_position[7] = lane_skew[7] + training_words + q * SB_WORDS + 500;
     wait_word(1, q, 400);
     tolerant[1] = 2;
@@ -2742,12 +2818,12 @@ module frlrx_tb;
     wait_frame_good(1, found + 2, limit);
     check_read(port_reg(1, RESTARTS), 32'(restarts), "port 1 RESTARTS two frames after it ran again");
     check_read(lane_reg(7, LANE_STATUS), 32'h3, "lane 7 LANE_STATUS two frames after it ran again", 32'hF);
-    check_read(port_reg(0, RESTARTS), 32'h0, "port 0 RESTARTS");
   endtask
 
-  // lanes 0 and 2 each get one bit wrong in the SSB slot of position 3, which is rejected. Super-block 3
-  // carries the tail of frame 2 and the head of frame 3, and frame 4 follows an SR.
-  task automatic run_ssb_damaged();
+  // Lanes 0 and 2 each get one bit wrong in the SSB slot of position 3, which is rejected. Super-block 3
+  // carries the tail of frame 2 and the head of frame 3, and frame 4 follows an SR. Port 1 runs clean
+  // through frame 5, its counters are read, and lane 7 then slips by half a word.
+  task automatic run_link_damage();
     int first [PORTS];
     realtime limit;
     flip_position[0] = 3;
@@ -2763,18 +2839,29 @@ module frlrx_tb;
       first[p] = start_position(p);
     end
     limit = $realtime + 25000.0;
-    wait_frame_good(0, 5, limit);
-    wait_frame_good(1, 5, limit);
-    for (int q = 1; q <= 5; q++) begin
-      if (!good_position[0][q]) begin
-        fail($sformatf("port 0 frame of position %0d not shown as sent", q));
+    fork
+      begin
+        wait_frame_good(0, 5, limit);
+        for (int q = 1; q <= 5; q++) begin
+          if (!good_position[0][q]) begin
+            fail($sformatf("port 0 frame of position %0d not shown as sent", q));
+          end
+        end
+        check_port_registers(0, 0, 0, 1, 1, first[0], 1'b1);
+        for (int n = 0; n < 4; n++) begin
+          check_lane_registers(n, lane_offset[n], 1'b1, first[0], 0, 1'b1);
+        end
       end
-    end
-    check_port_registers(0, 0, 0, 1, 1, first[0], 1'b1);
-    check_port_registers(1, 0, 0, 0, 0, first[1], 1'b1);
-    for (int n = 0; n < LANES; n++) begin
-      check_lane_registers(n, lane_offset[n], 1'b1, first[n / 4], 0, 1'b1);
-    end
+      begin
+        wait_frame_good(1, 5, limit);
+        check_port_registers(1, 0, 0, 0, 0, first[1], 1'b1);
+        for (int n = 4; n < 8; n++) begin
+          check_lane_registers(n, lane_offset[n], 1'b1, first[1], 0, 1'b1);
+        end
+        half_word_slip();
+      end
+    join
+    check_read(port_reg(0, RESTARTS), 32'h0, "port 0 RESTARTS");
   endtask
 
   // settings of each run
@@ -2918,10 +3005,10 @@ module frlrx_tb;
         damage_first = 1;
         damage_last = 9;
       end
-      "underflow_reset", "timing_change", "fsyn_gain_write", "half_word_slip": begin
+      "video_registers": begin
         case_name = "sweep";
       end
-      "ssb_damaged": begin
+      "link_damage": begin
         case_name = "workload";
       end
       "latency": begin
@@ -2955,11 +3042,8 @@ module frlrx_tb;
       "skew": run_skew();
       "faults": run_faults();
       "latency": run_latency();
-      "underflow_reset": run_underflow_reset();
-      "timing_change": run_timing_change();
-      "fsyn_gain_write": run_fsyn_gain_write();
-      "half_word_slip": run_half_word_slip();
-      "ssb_damaged": run_ssb_damaged();
+      "video_registers": run_video_registers();
+      "link_damage": run_link_damage();
       default: ;
     endcase
 
