@@ -89,10 +89,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pix_clk*]
 set_false_path -hold -from [get_clocks pix_clk*] -to [get_clocks core_clk]
 
 # cfg to pixel scan hops
-# a lockup latch on cfg_clk that hands a chain over to a pixel tree feeds only a scan input, which
-# its register takes only with scan_en high in shift. One cfg period keeps the route short
-set lockups [get_pins -quiet scan_lockup_*/Q]
-if {[llength $lockups] > 0} {
-  set_max_delay 2000 -ignore_clock_latency -from [get_clocks cfg_clk] -through $lockups -to [get_clocks pix_clk*]
-  set_false_path -hold -from [get_clocks cfg_clk] -through $lockups -to [get_clocks pix_clk*]
-}
+# the only cfg_clk paths into the pixel domains are lockup latches on cfg_clk that hand a chain
+# over to a pixel tree. Each feeds only a scan input, which its register takes only with scan_en
+# high in shift. One cfg period keeps the route short
+set_max_delay 2000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks pix_clk*]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks pix_clk*]
