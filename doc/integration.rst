@@ -10,11 +10,12 @@ the north edge, and the core clock, frequency words, status and scan ports
 are on the south edge. The port list and register map are in the interface
 document, and the behaviour behind the ports in the specification.
 
-The design is signed off on run 037: both levels pass their whole sign-off
-runs on the final databases of run 036, built from an empty build folder to
-GDS with every ECO, and flat timing across the hierarchy and the project's
-own checks pass on them. What the figures rest on is listed under known
-limits below.
+The design is not signed off on its current RTL, which mends five defects
+found after sign-off. The RTL before the mends was signed off on run 037,
+and the figures below that name runs up to 038 are of that RTL. On the
+mended RTL the partition passes its whole sign-off run (run 039), and the
+top has not yet been signed off. What the figures rest on is listed under
+known limits below.
 
 Hand-off views
 ==============
@@ -108,8 +109,8 @@ The platform has one extraction rule set for ASAP7, with one density
 model, so the three SPEF files of a level hold the same extraction. The
 corners share one interconnect, and only the cells vary with the corner.
 
-``make handoff`` on the final databases of run 036, the signed-off ones,
-took 5.5 minutes on 8 threads from an empty ``build/handoff/`` (run 038),
+``make handoff`` on the final databases of run 036, the signed-off ones of
+the RTL before the mends, took 5.5 minutes on 8 threads from an empty ``build/handoff/`` (run 038),
 and both modes' constraints read back with the sources' figures at every
 corner. Earlier, it was run on the final databases of runs 023 and 024, with
 the partition's views built first. It took 20 minutes on 4 threads beside
@@ -392,6 +393,10 @@ comment in the flat constraints as well.
      - pixel FIFO Gray pointers and entries, the underflow toggle, the
        locked and running levels, and the timing handover (its ready and
        acknowledgement, and the core copy of the timing registers)
+   * - ``cfg_clk`` to ``pix_clk*``
+     - max 2,000 ps, no hold
+     - the only such paths are lockup latches on ``cfg_clk`` that hand a
+       scan chain over to a pixel tree, which feed scan inputs alone
    * - ``rx_clk*`` to ``scan_out*``
      - max 2,000 ps, no hold
      - each chain ends on a partition's rx chain and nothing samples

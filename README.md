@@ -12,33 +12,35 @@ The design is specified in [doc/specification.rst](doc/specification.rst), its p
 The picture shows the routed top of run 036 after its ECO: the eight partitions in the west column, the
 port-buffer strip along the west edge, and the two rate-buffer SRAM pairs in the east region.
 
-**Status.** `make signoff` from an empty build folder, run 036 on commit 6dc6802
-([runs/036-closing-route-signoff.rst](runs/036-closing-route-signoff.rst)), built both levels to GDS with every
-ECO. The partition gave SIGNOFF PASS, and the top failed only on the two open rows of run 032's corner-spacing
-marker, under which nothing failed any more. With those rows removed (commit be93146), `make signoff` on the same
-build folder, run 037, gave SIGNOFF PASS at both levels, and the project's scripts passed. **The design is signed off on run 037.** The top's figures: setup +88.0 ps at SS, hold +3.2 ps (the worst over
-both modes and every corner), no routing or DRC marker, hold buffers 7.72% of cell area. Flat timing across the
-hierarchy passes every figure at every corner (hold in `shift` +8.9 / +14.5 / +6.2 ps and in `func` +8.1 / +6.6
-/ +3.2 ps at SS / TT / FF, setup +73.4 ps, `core_clk` skew through the hierarchy 75.1 / 80.5 / 85.4 ps), and so do
-the project's other scripts. Both runs ran in a clone with no reference copy of the locked limits, so their lock
-check reads not applicable; `signoff run --only lock` on be93146 passes at both levels. Run 037 took every stage from run 036 by
-checksum, since be93146 changes no input of the flow; no single `make signoff` from an empty build folder has
-run on be93146 itself.
+**Status.** The RTL was mended after sign-off (five defects, below), and both levels were laid out again from
+it by `make signoff` from an empty build folder, run 039 ([runs/039-rtl-mends.rst](runs/039-rtl-mends.rst)). **The
+design is not signed off on its current RTL.** The partition gave SIGNOFF PASS in run 039 (setup +146.8 ps, hold
++5.7 ps, hold buffers 3.54%). The top's ECO had reached its last route when this was written, and its sign-off had not run. The constraints of the top's `func` mode changed while run 039's top ECO
+ran (the `cfg_clk` scan hops into the pixel domains, which the mends had left unbounded), so run 039 stands for
+no single commit, and no `make signoff` from an empty build folder has run on the final commit. That run is the
+next step. The layout figures of runs 030 and 036 in the table below are those of the RTL before the mends,
+which runs 036 and 037 signed off at both levels.
 
-The hand-off views of this release were written by `make handoff` from run 036's final databases (run 038, 23
-files with their manifest, both modes' constraints read back with the sources' figures at every corner). Release
+The hand-off views were last written by `make handoff` from run 036's final databases, those of the RTL before
+the mends (run 038, 23 files with their manifest, both modes' constraints read back with the sources' figures at
+every corner), and have not been written from the mended RTL. Release
 1.0, commit 7c425b5, was cut from the final databases of runs 025 and 026, on which flat timing missed hold in
 `shift` inside the partitions (-59.5 ps at FF), hold in `func` at FF and `core_clk` skew.
 
-RTL freeze is declared on the RTL of commit 5fa8db8, which `rtl/` has kept since. The whole sign-off runs of both
-levels called for no change to the RTL: every miss since has been one of layout, clock structure, hold repair or
-sign-off configuration. The top's logic checks on its final netlist (structure, crossings, equivalence, the
-comparison with the RTL, gate-level simulation, coverage and mutants) pass in its whole runs 026 and 037. A later change to `rtl/` needs a reason from a
+RTL freeze was declared on the RTL of commit 5fa8db8. Since then `rtl/` has changed only by five mends, each in
+a commit that names the testbench check it answers. The checks now stand in the runs `video_registers` and
+`link_damage`, which fail on the frozen RTL and pass on the mended one: `UNDERFLOWS` after a pixel reset (the
+underflow toggle is cleared by the core reset alone), a timing change while the port is stopped (the timing
+generator runs each frame on its own copy of the timing registers, handed over from the core side), a
+`FSYN_GAIN` write during an update (an update takes all its operands in its sample cycle), an 18-bit slip of a
+lane (the lane relocks) and a damaged SSB slot (a rejected slot that shows SSB still resets the descramblers).
+Both levels were laid out again from that RTL. No earlier ECO script or patch is left out of the new layout,
+since the ECO sessions of both levels are stages of the flow. A later change to `rtl/` needs a reason from a
 report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-Figures from the testbench come from the whole sign-off runs 025 and 026; layout figures name their run in [runs/](runs/runs.csv). Figures at global route rest on
+Figures from the testbench come from the whole sign-off runs 025 and 026 unless a row says otherwise; layout figures name their run in [runs/](runs/runs.csv). Figures at global route rest on
 estimated parasitics and are marked as estimates. The top's sign-off figures time each partition by its Liberty view,
 and paths that touch a rate-buffer SRAM by its typical-only view, so those paths are estimates too; flat timing reads
 both levels' netlists and extracted parasitics.
@@ -47,15 +49,15 @@ both levels' netlists and extracted parasitics.
 |---|---|---|---|
 | Lane rate | at least 12 Gbps | 12.003 Gbps | testbench `workload` |
 | Port pixel rate | at least 1,188 Mpixel/s | 1,188.001 Mpixel/s | testbench `workload` |
-| Correction latency | at most 16 core cycles | 12 cycles, measured by the testbench at the pins of a copy of each lane, on the RTL (sign-off's bench check) and on the partition's synthesized and final netlists (sign-off's gatesim, `synth/test=latency` and `final/test=latency`) | testbench `latency`, run 025 (sign-off on commit b2b4e2f) |
-| Mutants caught, partition | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 with the partition's pin bench | run 025 |
-| Mutants caught, top | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | run 026 |
-| Setup at SS, partition | no negative slack | +188.0 ps (sign-off) | run 030 |
+| Correction latency | at most 16 core cycles | 12 cycles, measured by the testbench at the pins of a copy of each lane, on the RTL (sign-off's bench check) and on the partition's synthesized and final netlists (sign-off's gatesim, `synth/test=latency` and `final/test=latency`) | testbench `latency`, run 039 (the partition's sign-off) |
+| Mutants caught, partition | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 with the partition's pin bench, 28 of 30 and 15 of 20 by the testbench alone | sign-off's mutant check on the mended RTL (commit 5481c8c and the pin bench's `window` run) |
+| Mutants caught, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | sign-off's mutant check on the mended RTL (commit 5481c8c) |
+| Setup at SS, partition | no negative slack | +146.8 ps (sign-off) | run 039 |
 | Hold at SS / TT / FF, partition, func | no negative slack | +17.2 / +14.5 / +7.5 ps (flow's closure report on the final database); sign-off's worst hold over both modes and all corners +7.5 ps | run 030 |
 | Hold at SS / TT / FF, partition, shift | no negative slack | +34.6 / +19.4 / +7.5 ps (flow's closure report) | run 030 |
 | Setup at SS, top | no negative slack | +88.0 ps in func (sign-off), +73.4 ps by flat timing | run 036 |
 | Hold, top | no negative slack | +3.2 ps, the worst over both modes and every corner (sign-off, partitions by their views: func +8.1 / +6.6 / +3.2 ps, shift +8.9 / +11.5 / +6.2 ps at SS / TT / FF); flat timing: func +8.1 / +6.6 / +3.2 ps, shift +8.9 / +14.5 / +6.2 ps | run 036 |
-| Hold buffers, partition | at most 8% of cell area | 3.82% (1,440 cells, 111.9 um2) | run 030 |
+| Hold buffers, partition | at most 8% of cell area | 3.54% (1,332 cells, 103.8 um2) | run 039 |
 | Hold buffers, top | at most 10% of cell area | 7.72% (5,094 cells, 391.0 um2: 4,419 BUFx2 and 675 HB4xp67 delay cells) | run 036 |
 | core_clk skew inside the partition | 60 ps share (80 ps per domain) | 49.0 ps at SS, 46.1 at TT, 48.7 at FF | run 030 |
 | core_clk insertion inside the partition | at most 350 ps | 314.8 ps at SS, 246.3 at TT, 208.6 at FF | run 030 |
