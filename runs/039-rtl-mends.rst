@@ -77,7 +77,20 @@ its third attempt took every net's wires off::
     [ERROR DRT-1231] Pin u_port0.u_rate_buffer.write_data_q\[56\]$_DFF_P_/SI does not have access point
     [INFO FLW-0967] last route, attempt 3: wires of 38383 nets taken off, 0 nets without guides
 
-The top's ECO had not finished, and its sign-off had not run, when this record was written.
+The last route took 38.1 minutes on its third attempt. The sessions after it read, at the ECO's
+own extraction (partitions by their views)::
+
+    [INFO FLW-0951] before shift fast: setup 4518.2 ps (0 failing), hold -1.6 ps (13 failing), 0 pins over slew or capacitance limits
+    [INFO FLW-0951] after shift fast: setup 4518.2 ps (0 failing), hold 6.1 ps (0 failing), 0 pins over slew or capacitance limits
+    [INFO FLW-0951] after shift slow: setup 4304.2 ps (0 failing), hold 5.5 ps (0 failing), 0 pins over slew or capacitance limits
+    [INFO FLW-0951] before func slow: setup 45.1 ps (0 failing), hold 4.0 ps (0 failing), 0 pins over slew or capacitance limits
+    [INFO FLW-0951] before func fast: setup 238.2 ps (0 failing), hold 5.3 ps (0 failing), 0 pins over slew or capacitance limits
+
+Setup in ``func`` at SS is +45.1 ps against +84.6 ps at the same point of run 032, on the RTL
+before the mends. Which path sets it was not read.
+
+The closing route was running, and the top's sign-off had not started, when this record was
+written.
 
 Not mended, and not checked
 ---------------------------

@@ -15,7 +15,7 @@ port-buffer strip along the west edge, and the two rate-buffer SRAM pairs in the
 **Status.** The RTL was mended after sign-off (five defects, below), and both levels were laid out again from
 it by `make signoff` from an empty build folder, run 039 ([runs/039-rtl-mends.rst](runs/039-rtl-mends.rst)). **The
 design is not signed off on its current RTL.** The partition gave SIGNOFF PASS in run 039 (setup +146.8 ps, hold
-+5.7 ps, hold buffers 3.54%). The top's ECO had reached its last route when this was written, and its sign-off had not run. The constraints of the top's `func` mode changed while run 039's top ECO
++5.7 ps, hold buffers 3.54%). The top's ECO had reached its closing route when this was written, with setup +45.1 ps at SS and hold at least +4.0 ps in both modes at the ECO's own extraction, and its sign-off had not run. The constraints of the top's `func` mode changed while run 039's top ECO
 ran (the `cfg_clk` scan hops into the pixel domains, which the mends had left unbounded), so run 039 stands for
 no single commit, and no `make signoff` from an empty build folder has run on the final commit. That run is the
 next step. The layout figures of runs 030 and 036 in the table below are those of the RTL before the mends,
