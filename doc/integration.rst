@@ -13,9 +13,10 @@ document, and the behaviour behind the ports in the specification.
 The design is not signed off on its current RTL, which mends five defects
 found after sign-off. The RTL before the mends was signed off on run 037,
 and the figures below that name runs up to 038 are of that RTL. On the
-mended RTL the partition passes its whole sign-off run (run 039), and the
-top has not yet been signed off. What the figures rest on is listed under
-known limits below.
+mended RTL both levels pass their whole sign-off runs (run 039), but the
+top's utilization is 53.5% against 52%, and the run's top took changed
+constraints during its ECO. What the figures rest on is listed under known
+limits below.
 
 Hand-off views
 ==============

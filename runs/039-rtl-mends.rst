@@ -89,8 +89,82 @@ own extraction (partitions by their views)::
 Setup in ``func`` at SS is +45.1 ps against +84.6 ps at the same point of run 032, on the RTL
 before the mends. Which path sets it was not read.
 
-The closing route was running, and the top's sign-off had not started, when this record was
-written.
+The closing route took 21.3 minutes, and the hold sessions after it found no miss::
+
+    [INFO FLW-0955] last route took 21.3 min
+    [INFO FLW-0953] no miss in shift at fast, the database is passed on unchanged
+    [INFO FLW-0951] before func fast: setup 237.9 ps (0 failing), hold 5.4 ps (0 failing), 0 pins over slew or capacitance limits
+
+The project's scripts on the final databases::
+
+    PASS hold buffers: 6848 cells, 510.0 um2 of 5650.1 um2 of cells (9.03%), budget 10.0% (6477 BUFx2_ASAP7_75t_R, 371 HB4xp67_ASAP7_75t_R)
+    PASS vt mix: LVT 11614 (30.9%), RVT 24448 (65.0%), SLVT 1531 (4.1%) of 37593 cells; SLVT limit 28.0%
+    frlrx: floorplan check FAIL
+    FAIL utilization: 53.5% (cells 5842 um2, SRAMs 5618 um2, core less partitions 21405 um2), limit 52.0%
+    PASS lockups: 29 in 6_final.odb
+    XCHECK PASS
+
+The scan shift simulation passes on every chain of both levels, and every other floorplan item of
+the top passes. The top's cells grew from 5,067.5 um2 (run 036) to 5,650.1 um2, of which hold
+buffers from 391.0 to 510.0 um2 (1,754 more cells). The rest, 463.6 um2, was not split out by
+cell. The miss stands in signoff/pending.
+
+The top's whole sign-off run, on 5a816da's constraints and c634be8's testbench::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 75 s
+    PASS  gatesim      24 of 24 items passed, 494 s
+    PASS  mutants      2 of 2 items passed, 1085 s
+    PASS  drc          3 of 3 items passed, 1114 s
+    figures: ... synth_cells=28733 ... cell_area_um2=5650.1 ... power_mw=188.72 period_ns=1 setup_slack_ns=0.045252 hold_slack_ns=0.00396 ...
+    SIGNOFF PASS frlrx: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Flat timing on both levels' final netlists and parasitics passes every figure at every corner::
+
+    PASS flat func slow: hold worst slack 4.0 ps (u_reg_file.control_q[0]$_SDFFE_PP0P_/QN to u_port0.u_deskew.restart_event$_SDFF_PP0_/D)
+    PASS flat func slow: setup worst slack 18.0 ps (scan_in[3] to bus_rdata[153]$_DFF_P_/SI)
+    PASS flat func slow: core_clk insertion 559.3 ps at the latest register, limit 595 ps
+    PASS flat func slow: core_clk skew through the hierarchy 79.7 ps (479.7 to 559.3 ps), limit 100 ps
+    PASS flat func slow: cfg_clk insertion 401.8 ps over 596 registers, limit 420 ps
+    PASS flat shift slow: hold worst slack 5.5 ps (...)
+    PASS flat shift fast: hold worst slack 4.4 ps (...)
+
+``make signoff`` ended at 08:26 (301.6 minutes) and failed on the top's floorplan check alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 036 (RTL before the mends)
+     - Run 039 (mended RTL)
+   * - top verdict
+     - SIGNOFF FAIL on two open rows; run 037: SIGNOFF PASS
+     - SIGNOFF PASS
+   * - top setup at SS (sign-off)
+     - +88.0 ps
+     - +45.3 ps
+   * - top hold, worst (sign-off)
+     - +3.2 ps
+     - +4.0 ps
+   * - top hold buffers (budget 10%)
+     - 7.72%, 5,094 cells
+     - 9.03%, 6,848 cells
+   * - top utilization (limit 52%)
+     - 50.7% (run 030)
+     - 53.5%, missed
+   * - flat setup at SS
+     - +73.4 ps
+     - +18.0 ps
+   * - partition setup / hold (sign-off)
+     - +188.0 / +7.5 ps
+     - +146.8 / +5.7 ps
+   * - partition hold buffers
+     - 3.82%
+     - 3.54%
+
+.. figure:: 039-frlrx-routed.png
+
+   The routed top of run 039 after its ECO.
 
 Not mended, and not checked
 ---------------------------

@@ -2,32 +2,32 @@ name,figure,value
 frl_lane,bench_lane_gbps,12.0032
 frl_lane,bench_port_mpixel_s,1188
 frl_lane,bench_rs_latency_cycles,12
-frl_lane,cell_area_um2,2931
+frl_lane,cell_area_um2,2933.36
 frl_lane,core_area_um2,6491.72
 frl_lane,die_area_um2,6491.72
 frl_lane,excepted_endpoints,102
 frl_lane,exceptions,8
-frl_lane,hold_slack_ns,0.007477
+frl_lane,hold_slack_ns,0.005662
 frl_lane,max_delays_ns,1
 frl_lane,period_ns,1
-frl_lane,power_mw,17.7568
-frl_lane,setup_slack_ns,0.188044
-frl_lane,synth_cells,20710
+frl_lane,power_mw,17.8011
+frl_lane,setup_slack_ns,0.146781
+frl_lane,synth_cells,20838
 frl_lane,timed_endpoints,8880
-frl_lane,wire_length_um,97508.2
+frl_lane,wire_length_um,101123
 frlrx,bench_lane_gbps,12.0032
 frlrx,bench_port_mpixel_s,1188
 frlrx,bench_rs_latency_cycles,12
-frlrx,cell_area_um2,5067.47
+frlrx,cell_area_um2,5650.1
 frlrx,core_area_um2,73339.2
 frlrx,die_area_um2,74442.6
-frlrx,excepted_endpoints,1298
+frlrx,excepted_endpoints,1154
 frlrx,exceptions,18
-frlrx,hold_slack_ns,0.003234
+frlrx,hold_slack_ns,0.00396
 frlrx,max_delays_ns,3.5
 frlrx,period_ns,1
-frlrx,power_mw,187.226
-frlrx,setup_slack_ns,0.087998
-frlrx,synth_cells,25660
-frlrx,timed_endpoints,31124
-frlrx,wire_length_um,240701
+frlrx,power_mw,188.717
+frlrx,setup_slack_ns,0.045252
+frlrx,synth_cells,28733
+frlrx,timed_endpoints,33556
+frlrx,wire_length_um,263120

@@ -15,7 +15,7 @@ port-buffer strip along the west edge, and the two rate-buffer SRAM pairs in the
 **Status.** The RTL was mended after sign-off (five defects, below), and both levels were laid out again from
 it by `make signoff` from an empty build folder, run 039 ([runs/039-rtl-mends.rst](runs/039-rtl-mends.rst)). **The
 design is not signed off on its current RTL.** The partition gave SIGNOFF PASS in run 039 (setup +146.8 ps, hold
-+5.7 ps, hold buffers 3.54%). The top's ECO had reached its closing route when this was written, with setup +45.1 ps at SS and hold at least +4.0 ps in both modes at the ECO's own extraction, and its sign-off had not run. The constraints of the top's `func` mode changed while run 039's top ECO
++5.7 ps, hold buffers 3.54%). The top's ECO ended with setup +45.1 ps at SS and hold at least +4.0 ps in both modes at its own extraction. The project's floorplan check fails on the top's final database, whose utilization is 53.5% against 52% (hold buffers 9.03%, 6,848 cells), and this stands in signoff/pending. The top's whole sign-off run gave SIGNOFF PASS (29 checks, lock included: setup +45.3 ps at SS, hold +4.0 ps, the worst over both modes and every corner), flat timing across the hierarchy passes every figure at every corner (setup +18.0 ps at SS, hold +4.0 ps or more, `core_clk` skew through the hierarchy 79.7 / 74.1 / 75.3 ps and insertion 559.3 ps), and the project's other scripts pass, so `make signoff` failed on the floorplan check alone. The constraints of the top's `func` mode changed while run 039's top ECO
 ran (the `cfg_clk` scan hops into the pixel domains, which the mends had left unbounded), so run 039 stands for
 no single commit, and no `make signoff` from an empty build folder has run on the final commit. That run is the
 next step. The layout figures of runs 030 and 036 in the table below are those of the RTL before the mends,
@@ -55,16 +55,16 @@ both levels' netlists and extracted parasitics.
 | Setup at SS, partition | no negative slack | +146.8 ps (sign-off) | run 039 |
 | Hold at SS / TT / FF, partition, func | no negative slack | +17.2 / +14.5 / +7.5 ps (flow's closure report on the final database); sign-off's worst hold over both modes and all corners +7.5 ps | run 030 |
 | Hold at SS / TT / FF, partition, shift | no negative slack | +34.6 / +19.4 / +7.5 ps (flow's closure report) | run 030 |
-| Setup at SS, top | no negative slack | +88.0 ps in func (sign-off), +73.4 ps by flat timing | run 036 |
-| Hold, top | no negative slack | +3.2 ps, the worst over both modes and every corner (sign-off, partitions by their views: func +8.1 / +6.6 / +3.2 ps, shift +8.9 / +11.5 / +6.2 ps at SS / TT / FF); flat timing: func +8.1 / +6.6 / +3.2 ps, shift +8.9 / +14.5 / +6.2 ps | run 036 |
+| Setup at SS, top | no negative slack | +45.3 ps in func (sign-off), +18.0 ps by flat timing | run 039 |
+| Hold, top | no negative slack | +4.0 ps, the worst over both modes and every corner (sign-off, partitions by their views); flat timing: func +4.0 / +5.7 / +4.4 ps, shift +5.5 / +5.7 / +4.4 ps at SS / TT / FF | run 039 |
 | Hold buffers, partition | at most 8% of cell area | 3.54% (1,332 cells, 103.8 um2) | run 039 |
-| Hold buffers, top | at most 10% of cell area | 7.72% (5,094 cells, 391.0 um2: 4,419 BUFx2 and 675 HB4xp67 delay cells) | run 036 |
+| Hold buffers, top | at most 10% of cell area | 9.03% (6,848 cells, 510.0 um2: 6,477 BUFx2 and 371 HB4xp67 delay cells) on the mended RTL; 7.72% (5,094 cells) on run 036 | run 039 |
 | core_clk skew inside the partition | 60 ps share (80 ps per domain) | 49.0 ps at SS, 46.1 at TT, 48.7 at FF | run 030 |
 | core_clk insertion inside the partition | at most 350 ps | 314.8 ps at SS, 246.3 at TT, 208.6 at FF | run 030 |
-| Insertion top pin to leaf, skew through the hierarchy | 595 ps, 100 ps | 567.7 ps and 75.1 ps at SS (80.5 at TT, 85.4 at FF), flat timing on sign-off's netlists and SPEF; the top's own registers 75.1 / 69.7 / 67.3 ps against 80 ps | run 036 |
-| cfg_clk insertion | at most 420 ps | 391.0 ps at SS (29.0 ps to spare), leading the core_clk registers by 150.0 / 107.4 / 80.0 ps at SS / TT / FF on the means (flat timing, reported) | run 036 |
-| SLVT share of cells | at most 28% | 11.0% partition, 4.3% top | run 030 |
-| Utilization | 54% partition, 52% top | partition 53.6% (floorplan check), top 50.7% (floorplan check, core less the partitions) | run 030 |
+| Insertion top pin to leaf, skew through the hierarchy | 595 ps, 100 ps | 559.3 ps and 79.7 ps at SS (74.1 at TT, 75.3 at FF), flat timing on sign-off's netlists and SPEF; the top's own registers 51.7 / 39.5 / 47.9 ps against 80 ps | run 039 |
+| cfg_clk insertion | at most 420 ps | 401.8 ps at SS (18.2 ps to spare), 326.4 at TT, 286.7 at FF (flat timing) | run 039 |
+| SLVT share of cells | at most 28% | 11.0% partition (run 030), 4.1% top (run 039) | run 030, run 039 |
+| Utilization | 54% partition, 52% top | partition 53.6% (floorplan check, run 030); top **53.5%, missed** on the mended RTL (floorplan check on the final database, core less the partitions), 50.7% on run 030 | run 039 |
 | Top channels | at most 12 um | 12.000 um access strips, 9.059 um gaps, 2.430 um port-buffer strip | run 030 |
 | Static IR drop | 1% partition, 2% top | partition 0.53% on VDD and 0.49% on VSS; top 1.81% (sign-off, with the partitions' and SRAMs' power as estimates) | run 025, run 026 |
 | Routing layers | partition M1 to M6, top to M7 | partition M2 to M6 signals, M1 to M6 supply; top M2 to M7 signals, supply to M9 | run 030 |
@@ -81,7 +81,7 @@ Hold buffers by cause (`scripts/hold_buffers.py`, both levels after their ECO, t
 | others (scan inputs and data within one tree, SRAM inputs, ports) | 800 | 3,502 |
 | all, share of cell area (budget) | 1,440, 3.82% (8%) | 5,094, 7.72% (10%) |
 
-[signoff/pending](signoff/pending) is empty: no sign-off item is open.
+[signoff/pending](signoff/pending) holds the one open item: the top's utilization on the mended RTL (53.5% against 52%, run 039).
 
 ## Using the repository
 
