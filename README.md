@@ -7,19 +7,24 @@ in four 256x128 SRAMs and regenerates 4:4:4 timing at four pixels per pixel cloc
 The design is specified in [doc/specification.rst](doc/specification.rst), its ports and registers in
 [doc/interface.rst](doc/interface.rst), and chip integration in [doc/integration.rst](doc/integration.rst).
 
-![routed top](runs/036-frlrx-routed.png)
+![routed top](runs/039-frlrx-routed.png)
 
-The picture shows the routed top of run 036 after its ECO: the eight partitions in the west column, the
+The picture shows the routed top of run 039 after its ECO: the eight partitions in the west column, the
 port-buffer strip along the west edge, and the two rate-buffer SRAM pairs in the east region.
 
-**Status.** The RTL was mended after sign-off (five defects, below), and both levels were laid out again from
-it by `make signoff` from an empty build folder, run 039 ([runs/039-rtl-mends.rst](runs/039-rtl-mends.rst)). **The
-design is not signed off on its current RTL.** The partition gave SIGNOFF PASS in run 039 (setup +146.8 ps, hold
-+5.7 ps, hold buffers 3.54%). The top's ECO ended with setup +45.1 ps at SS and hold at least +4.0 ps in both modes at its own extraction. The project's floorplan check fails on the top's final database, whose utilization is 53.5% against 52% (hold buffers 9.03%, 6,848 cells), and this stands in signoff/pending. The top's whole sign-off run gave SIGNOFF PASS (29 checks, lock included: setup +45.3 ps at SS, hold +4.0 ps, the worst over both modes and every corner), flat timing across the hierarchy passes every figure at every corner (setup +18.0 ps at SS, hold +4.0 ps or more, `core_clk` skew through the hierarchy 79.7 / 74.1 / 75.3 ps and insertion 559.3 ps), and the project's other scripts pass, so `make signoff` failed on the floorplan check alone. The constraints of the top's `func` mode changed while run 039's top ECO
-ran (the `cfg_clk` scan hops into the pixel domains, which the mends had left unbounded), so run 039 stands for
-no single commit, and no `make signoff` from an empty build folder has run on the final commit. That run is the
-next step. The layout figures of runs 030 and 036 in the table below are those of the RTL before the mends,
-which runs 036 and 037 signed off at both levels.
+**Status.** The RTL was mended after sign-off (five defects, below), and both levels were laid out again from it by
+`make signoff` from an empty build folder, run 039 ([runs/039-rtl-mends.rst](runs/039-rtl-mends.rst)). Both levels
+gave SIGNOFF PASS: the partition with setup +146.8 ps, hold +5.7 ps and hold buffers 3.54%, the top (29 checks, lock
+included) with setup +45.3 ps at SS and hold +4.0 ps, the worst over both modes and every corner. Flat timing across
+the hierarchy passes every figure at every corner (setup +18.0 ps at SS, hold +4.0 ps or more, `core_clk` skew
+through the hierarchy 79.7 / 74.1 / 75.3 ps, insertion 559.3 ps), and so do the project's other scripts but one.
+The floorplan check fails on the top's final database, whose utilization is 53.5% against 52% (hold buffers 9.03%,
+6,848 cells), so `make signoff` failed, and the miss stands in signoff/pending. The constraints of the top's `func`
+mode also changed while run 039's top ECO ran (the `cfg_clk` scan hops into the pixel domains, which the mends had
+left unbounded), so run 039 stands for no single commit. **The design is not signed off on its current RTL.** The
+next steps are the utilization miss and then one `make signoff` from an empty build folder on the commit that mends
+it. The layout figures of runs 030 and 036 in the table below are those of the RTL before the mends, which runs 036
+and 037 signed off at both levels.
 
 The hand-off views were last written by `make handoff` from run 036's final databases, those of the RTL before
 the mends (run 038, 23 files with their manifest, both modes' constraints read back with the sources' figures at
