@@ -1371,14 +1371,19 @@ module frlrx_tb;
     axi_write(REG_CONTROL, {30'd0, enable});
   endtask
 
+  // what the port's link and its four lanes must show
+  task automatic expect_port(input int p, input int level);
+    expected_link[p] = level;
+    for (int n = 4 * p; n < 4 * p + 4; n++) begin
+      expected_lane[n] = level;
+    end
+  endtask
+
   // waits for the port to start on a position from q to last_q
   task automatic wait_start(input int p, input int q, input int last_q, input string what);
     realtime deadline;
     int rises = link_rises[p];
-    for (int n = 4 * p; n < 4 * p + 4; n++) begin
-      expected_lane[n] = ANY;
-    end
-    expected_link[p] = ANY;
+    expect_port(p, ANY);
     // the port must run within a microsecond of the marker of position last_q
     while (!(status_link_up[p] && link_rises[p] > rises)) begin
       deadline = port_marker_time(p, last_q);
@@ -1395,10 +1400,7 @@ module frlrx_tb;
       fail($sformatf("port %0d started before position %0d (%s)", p, q, what));
     end
     repeat (32) @(negedge core_clk);
-    expected_link[p] = HIGH;
-    for (int n = 4 * p; n < 4 * p + 4; n++) begin
-      expected_lane[n] = HIGH;
-    end
+    expect_port(p, HIGH);
   endtask
 
   // waits for the port to stop, and for the pixel side to see it: three pix_clk cycles for the running
@@ -2469,10 +2471,7 @@ module frlrx_tb;
       @(negedge pix_clk[p]);
     end
     tolerant[p] = 1;
-    expected_link[p] = ANY;
-    for (int n = 4 * p; n < 4 * p + 4; n++) begin
-      expected_lane[n] = ANY;
-    end
+    expect_port(p, ANY);
     q = port_fed_position(p);
     port_enable[p] = 1'b0;
     write_control();
@@ -2562,10 +2561,7 @@ module frlrx_tb;
       @(negedge pix_clk[p]);
     end
     tolerant[p] = 1;
-    expected_link[p] = ANY;
-    for (int n = 4 * p; n < 4 * p + 4; n++) begin
-      expected_lane[n] = ANY;
-    end
+    expect_port(p, ANY);
     port_enable[p] = 1'b0;
     @(negedge cfg_clk_out);
     axi_write_phase(REG_CONTROL, {30'd0, port_enable}, 4'hF);
@@ -2602,10 +2598,7 @@ module frlrx_tb;
       fail($sformatf("port %0d showed no frame of the new timing within 8 us of the enable", p));
       return;
     end
-    expected_link[p] = HIGH;
-    for (int n = 4 * p; n < 4 * p + 4; n++) begin
-      expected_lane[n] = HIGH;
-    end
+    expect_port(p, HIGH);
     tolerant[p] = 0;
     wait_frame_good(p, found + 1, $realtime + 4000.0);
   endtask
@@ -2613,10 +2606,7 @@ module frlrx_tb;
   // stops the port, waits for its last frame to end and leaves it stopped for new settings
   task automatic stop_port(input int p);
     tolerant[p] = 1;
-    expected_link[p] = ANY;
-    for (int n = 4 * p; n < 4 * p + 4; n++) begin
-      expected_lane[n] = ANY;
-    end
+    expect_port(p, ANY);
     port_enable[p] = 1'b0;
     write_control();
     wait_stop(p, $realtime + 4000.0);
