@@ -139,13 +139,12 @@ Findings
        the 66 um east region leaves a 20.56 um channel between the west SRAM
        and the partition column.
      - low
-     - None needed in the design. The floorplan centres each pair, with
-       10.679 um on each side in the widened core (I-1).
+     - None needed in the design. The floorplan already centres each pair,
+       with about 10.3 um on each side.
      - floorplan check (channel widths) on the routed top
      - passes on the routed top (run 016): widest channel 12.000 um, the
        access strip, and 10.274 um beside each pair; with the port-buffer
-       strip 9.059 um beside each pair (run 022), 10.679 um in the widened
-       core (floorplan check on run 040's outline)
+       strip 9.059 um beside each pair (run 022)
    * - DR13
      - At 0.15 um2 a cell, 20,000 partition cells fill the 6,500 um2
        partition outline to 54% by themselves, which leaves nothing for
@@ -247,17 +246,13 @@ Findings
        (4,187 + 5,618) / 16,096 = 61% against the 52% limit, before the
        clock tree, repair and hold buffers.
      - high
-     - East region widened to 66 um, sized for the routed top at 52%. After
-       the five RTL mends grew the top (53.5% on run 039's routed top), it
-       was widened by 3.24 um more, sized on run 039's routed cells. Core
-       236.196 x 314.82 um, die 238.208 x 316.82 um, 1.33 times taller than
+     - East region widened to 66 um, sized for the routed top at 52%. Core
+       232.956 x 314.82 um, die 234.968 x 316.82 um, 1.35 times taller than
        wide.
      - floorplan check, utilization script
      - 46.4% at the top's first placement (commit 76dd36c), 51.7% on the
        routed top (run 016), 50.0% at global route on the tree that needs
-       fewer hold buffers (run 019); on the mended RTL 53.5% in the 66 um
-       region (run 039, fails), 46.7% on the widened floorplan before
-       placement (run 040's outline, cells as synthesized)
+       fewer hold buffers (run 019)
    * - I-2
      - The first floorplan's 15 um access strip between the two SRAMs of a pair is a
        channel wider than the specification's 12 um limit.

@@ -2,7 +2,7 @@
 Padang-FRLRX integration
 =================================
 
-``frlrx`` is a hardened block of 238.208 x 316.82 um in ASAP7 that holds eight
+``frlrx`` is a hardened block of 234.968 x 316.82 um in ASAP7 that holds eight
 ``frl_lane`` partitions. It is placed with its west edge facing the PHYs and
 its east edge facing the video pipeline. Lanes enter on the west edge beside
 their partitions, pixels leave on the east edge, the AXI4-Lite port is on

@@ -1473,6 +1473,8 @@ the synthesized area for repair, the clock tree and hold buffers:
    * - core
      - 166.968 + 66 = 232.968 um, on whole sites 4,314 sites = 232.956 um,
        by 314.82 um = 73,339 um2
+   * - die
+     - 234.968 x 316.82 um, 1.35 times taller than wide
    * - partition footprints
      - 8 x 167.0 x 38.88 um = 51,943 um2
    * - top area outside the partitions
@@ -1480,33 +1482,8 @@ the synthesized area for repair, the clock tree and hold buffers:
    * - utilization at the estimate
      - (5,024 + 5,618) / 21,396 = 49.7%
 
-The five RTL mends of run 039, among them the timing handover with two
-copies of the timing registers in each port, added 610 flip-flops and 2,463
-other cells to the synthesized top: 3,677 um2 on the RTL before them
-(commit 75095e5) and 4,083 um2 after, both by the flow's synthesis. The
-routed top's cells grew to 5,842 um2 with taps and 510 um2 of hold buffers
-(run 039), which is (5,842 + 5,618) / 21,405 = 53.5% of that outline. The east region is
-therefore widened by 60 sites (3.24 um), sized on run 039's routed cells:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Item
-     - Value
-   * - area needed at 52% for run 039's routed cells
-     - (5,842 + 5,618) / 0.52 = 22,038 um2, 2.01 um wider at 314.82 um
-   * - core
-     - 4,374 sites = 236.196 um by 314.82 um = 74,359 um2
-   * - die
-     - 238.208 x 316.82 um, 1.33 times taller than wide
-   * - top area outside the partitions
-     - 22,425 um2 by the floorplan check
-   * - run 039's routed cells and SRAMs in this outline
-     - (5,842 + 5,618) / 22,425 = 51.1%
-
 The core's corners lie on the site grid counted from the die origin
-(0.054 by 0.27 um), at (1.026, 1.08) and (237.222, 315.9) um, because the
+(0.054 by 0.27 um), at (1.026, 1.08) and (233.982, 315.9) um, because the
 floorplan would otherwise shrink the core to that grid and lose one of the
 1,166 rows that the column needs. Utilization is measured by the project's
 own script as cells plus macros over the level's core area, less the
@@ -1566,12 +1543,12 @@ pin at the south edge.
 
 Every partition spans x = 3.456 to 170.424 um, a point on both the
 0.192 um pin grid and the site grid, which leaves an east region of
-66.798 um. Each port's two rate-buffer SRAMs face each other across an
+63.558 um. Each port's two rate-buffer SRAMs face each other across an
 access strip. The specification's limit of 12 um on any channel wins over
 the 15 um strip of the first floorplan, so the access strip is 12.000 um
 wide. Bank 0 is mirrored (MY) so that its pins face east into the access
-strip, and bank 1 is R0 with its pins facing west. The 21.358 um left
-beside the pair are split into two gaps of 10.679 um, one between the column
+strip, and bank 1 is R0 with its pins facing west. The 18.118 um left
+beside the pair are split into two gaps of 9.059 um, one between the column
 and bank 0 and one between bank 1 and the core's east edge. Each pair is
 centred on its two lanes and snapped to the M4 track: port 0's pair spans
 y = 195.264 to 279.264 um beside lanes 1 and 2, and port 1's y = 37.632 to
@@ -1591,8 +1568,8 @@ frequency steering, status and scan logic toward the south pins. The pixel
 outputs reach the east pins on M6 over bank 1, where the macro has no
 obstruction on M5 and above.
 
-The first placement of the top (commit 76dd36c), in the 66 um east region
-before the widening, gave these figures from the project's floorplan check:
+The first placement of the top (commit 76dd36c) gave these figures from the
+project's floorplan check:
 
 .. list-table::
    :header-rows: 1
