@@ -30,12 +30,9 @@ export POST_SYNTH_TCL = $(BLOCK_DIR)/scan_swap.tcl
 # floorplan
 # The core's corners must lie on the site grid counted from the die origin (0.054 by 0.27 um), or
 # the floorplan shrinks the core to that grid and loses a row of the 1,166 that the column needs.
-# The core is 4,374 sites (236.196 um) wide: the column's 166.968 um and an east region sized
-# for the routed top at 52% after the timing handover grew the top's logic (see the
-# specification's floorplan section). Its gaps beside each SRAM pair stay under the 12 um
-# channel limit.
-export DIE_AREA = 0 0 238.208 316.82
-export CORE_AREA = 1.026 1.08 237.222 315.9
+# A 232.968 um core is not a whole number of sites, so it is 4,314 sites (232.956 um) wide.
+export DIE_AREA = 0 0 234.968 316.82
+export CORE_AREA = 1.026 1.08 233.982 315.9
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
