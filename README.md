@@ -23,7 +23,10 @@ The floorplan check fails on the top's final database, whose utilization is 53.5
 mode also changed while run 039's top ECO ran (the `cfg_clk` scan hops into the pixel domains, which the mends had
 left unbounded), so run 039 stands for no single commit. **The design is not signed off on its current RTL.** The
 next steps are the utilization miss and then one `make signoff` from an empty build folder on the commit that mends
-it. The layout figures of runs 030 and 036 in the table below are those of the RTL before the mends, which runs 036
+it. Run 040 ([runs/040-wider-top.rst](runs/040-wider-top.rst)) widened the top's east region by 3.24 um: utilization
+read 51.2%, but the die then broke the locked die-area goal (75,469 against 75,000 um2) and the top's routing and LVS
+failed on shorts in port 0's SRAM strip, so the widening is reverted and the floorplan is run 039's; the die goal
+allows at most 1.76 um of widening, less than the 2.01 um needed, so the top's cells must shrink instead. The layout figures of runs 030 and 036 in the table below are those of the RTL before the mends, which runs 036
 and 037 signed off at both levels.
 
 The hand-off views were last written by `make handoff` from run 036's final databases, those of the RTL before
