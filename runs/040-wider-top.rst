@@ -45,12 +45,11 @@ operands are now taken at the sample cycle. The rest of the rise in that cause w
 The RTL was not reduced: the two copies are what the timing handover is built on, and dropping the
 pixel-side copy would change the crossing scheme that run 039's sign-off checked. That change was
 not made. The floorplan had been sized on the RTL before the mends, with 20% over the
-synthesized cells. The east region is therefore widened, sized on run 039's routed cells (the
-specification's floorplan section has the arithmetic): (5,842 + 5,618) / 0.52 = 22,038 um2 needs
-2.01 um more width, and 60 sites (3.24 um) were taken. The partition, the column and the pins stay
+synthesized cells. The east region is therefore widened, sized on run 039's routed cells:
+(5,842 + 5,618) / 0.52 = 22,038 um2 needs 2.01 um more width at the core's 314.82 um height, and 60 sites (3.24 um) were taken. The partition, the column and the pins stay
 as they were; each SRAM pair stays centred in the east region, so the gaps beside it grow from
 9.059 to 10.679 um, under the 12 um channel limit, and the feed points of the power grid are
-unchanged (``scripts/power_sources.py`` on the new floorplan writes the committed file again).
+unchanged (``scripts/power_sources.py`` on the new floorplan wrote a file identical to the committed one).
 
 Run
 ---
@@ -126,3 +125,8 @@ Findings
 
 Next: reduce the top's cells, since the die cannot grow by enough. The hold buffers before the
 core-side timing copy and the steering's registers (above) are the first place to look.
+
+.. figure:: 040-frlrx-routed.png
+
+   The routed top of run 040 after its ECO, with the east region 3.24 um wider (written by
+   ``make frlrx-picture-routed`` from the run's final database).
