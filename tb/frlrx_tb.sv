@@ -1004,6 +1004,7 @@ module frlrx_tb;
   int video_reset_cycles [PORTS];
   int video_free_cycles [PORTS];
   int underflows_seen [PORTS];
+  int frames_ended [PORTS];
   int frames_good [PORTS];
   int good_lines [PORTS];
   bit good_position [PORTS][POSITIONS];
@@ -1221,6 +1222,7 @@ module frlrx_tb;
       line_index[p]++;
       if (line_index[p] == shown[p].v_total) begin
         line_index[p] = 0;
+        frames_ended[p]++;
         if (frame_position[p] >= 0) begin
           last_position[p] = frame_position[p];
           if (!frame_bad[p]) begin
@@ -2734,9 +2736,94 @@ module frlrx_tb;
     end
   endtask
 
+  // The port leaves a pixel reset with 57 lines a frame, is disabled at line 1 of its first frame and is
+  // enabled 180 ns later with 35 lines. The new data's first frame start then reaches the pixel FIFO
+  // about 2 us before the stopped frame ends, and the 704 entries of its frame do not fit the buffer.
+  // Frames of the new data whose marker slot comes before the stopped frame ends may be lost. The
+  // generator then waits for a frame start as after reset, so the first frame whose slot comes later
+  // and the two after it must be shown whole, with no underflow and no dropped write. Pixels shown
+  // with DE high must match throughout.
+  task automatic late_frame_start(input int p);
+    timing_t standard = programmed[p];
+    timing_t tall = programmed[p];
+    realtime limit;
+    realtime disable_time;
+    realtime end_time;
+    int q;
+    int ends;
+    int required;
+    logic [31:0] packet_errors;
+    tall.v_total = 57;
+
+    axi_write(port_reg(p, UNDERFLOWS), 32'h0);
+    underflows_seen[p] = 0;
+    tolerant[p] = 1;
+    #0.71;
+    pix_rst_n[p] = 1'b0;
+    axi_write(port_reg(p, V_TOTAL), 32'(tall.v_total));
+    programmed[p] = tall;
+    repeat (4) @(negedge pix_clk[p]);
+    pix_rst_n[p] = 1'b1;
+
+    limit = $realtime + 8000.0;
+    while (!(video_state[p] == FRAME && line_index[p] == 1 && clock_index[p] == 4) && $realtime < limit) begin
+      @(negedge pix_clk[p]);
+    end
+    if (video_state[p] != FRAME || shown[p].v_total != tall.v_total) begin
+      fail($sformatf("port %0d showed no frame of %0d lines within 8 us of its pixel reset", p, tall.v_total));
+      return;
+    end
+
+    // disable, new timing, enable
+    ends = frames_ended[p];
+    disable_time = $realtime;
+    expect_port(p, ANY);
+    q = port_fed_position(p);
+    port_enable[p] = 1'b0;
+    write_control();
+    axi_write(port_reg(p, V_TOTAL), 32'(standard.v_total));
+    programmed[p] = standard;
+    if ($realtime < disable_time + 180.0) begin
+      #(disable_time + 180.0 - $realtime);
+    end
+    port_enable[p] = 1'b1;
+    write_control();
+    wait_start(p, q + 1, q + 2, "180 ns after a disable at line 1");
+
+    limit = $realtime + 8000.0;
+    while (frames_ended[p] == ends && $realtime < limit) begin
+      @(negedge pix_clk[p]);
+    end
+    end_time = $realtime;
+    required = start_position(p);
+    while (port_marker_time(p, required) != 0 && port_marker_time(p, required) < end_time) begin
+      required++;
+    end
+
+    while (!good_position[p][required] && $realtime < end_time + 12000.0) begin
+      @(negedge pix_clk[p]);
+    end
+    if (!good_position[p][required]) begin
+      fail($sformatf("port %0d did not show the frame of position %0d whole, %s (ended at %0.0f ns)", p, required,
+                     "the first to follow its stopped frame", end_time));
+    end
+    tolerant[p] = 0;
+    check_read(port_reg(p, UNDERFLOWS), 32'(underflows_seen[p]),
+               $sformatf("port %0d UNDERFLOWS after the frame of position %0d", p, required));
+    axi_read(port_reg(p, PACKET_ERRORS), packet_errors);
+    for (int i = 1; i <= 2; i++) begin
+      wait_frame_good(p, required + i, $realtime + 4000.0);
+    end
+    check_read(port_reg(p, UNDERFLOWS), 32'(underflows_seen[p]),
+               $sformatf("port %0d UNDERFLOWS two frames after the frame of position %0d", p, required));
+    check_read(port_reg(p, PACKET_ERRORS), packet_errors,
+               $sformatf("port %0d PACKET_ERRORS two frames after the frame of position %0d", p, required));
+  endtask
+
   // Port 0 starts on 36 clocks a line and 35 lines a frame, is stopped and given 26 clocks and 40 lines,
   // then is stopped again and given the case's 26 and 35, and ends with the FSYN_GAIN write. Port 1
-  // meanwhile breaks frames and takes pixel resets.
+  // meanwhile breaks frames, takes pixel resets and is then stopped in a frame that outlasts a
+  // super-block by about 2 us.
   task automatic run_video_registers();
     timing_t standard = '{h_active, h_total, h_sync_start, h_sync_width, v_active, v_total, v_sync_start, v_sync_width};
     timing_t longer = standard;
@@ -2757,7 +2844,10 @@ module frlrx_tb;
         change_timing(0, 10, 36, 0, standard);
         fsyn_gain_write();
       end
-      underflow_reset(1);
+      begin
+        underflow_reset(1);
+        late_frame_start(1);
+      end
     join
   endtask
 
@@ -2919,6 +3009,7 @@ module frlrx_tb;
       video_reset_cycles[p] = 0;
       video_free_cycles[p] = 0;
       underflows_seen[p] = 0;
+      frames_ended[p] = 0;
       frames_good[p] = 0;
       good_lines[p] = 0;
       run_lines[p] = 0;

@@ -55,7 +55,7 @@ Each run is selected with `+test=NAME`, and `+period_ns` sets the core clock per
 | skew | workload | lanes at +-300 ppm, swept phases and up to 36 words of skew, nine frames without a restart or a missed marker, and lane 0 damaged in super-blocks 1 to 9 |
 | faults | sweep | lanes 2 and 5 noisy until after the first super-block (late lock), the elastic buffer's capacity on the six unread lanes, a dropped rx word on lane 1, two rejected SSB slots on port 1 |
 | latency | latency | the correction latency of every block on every lane, with corrected code words back to back in all four interleaves, code words with four errors at their end, and a restart of both ports (lanes 1 and 6 each miss two marker slots in a row) whose first block has a correction in every code word |
-| video_registers | sweep | port 1 disabled and enabled again in mid-frame (one underflow), then pixel resets of 15 ns and 300 ns after one underflow and of 15 ns after two, after each of which `UNDERFLOWS` must still equal the underflows shown on the video outputs. Meanwhile port 0 starts on 36 clocks a line, is disabled at line 1 and given 26 clocks and 40 lines, and is then disabled at line 10 and given the case's timing, each time while its stopped frame is beyond the new total. The stopped frame must end in blanking with its own timing, and a frame of the new timing must be shown within 8 us of the enable. Port 0 then restarts with `RB_START` 500 and `FSYN_TARGET` 512, its lanes stop after the first block (a still fill), and `FSYN_GAIN` 0x0014F16F and then 0x000EDA2D are written 31 core cycles after a sample. That update must follow the PI law with the old gains and the next one with the new gains |
+| video_registers | sweep | port 1 disabled and enabled again in mid-frame (one underflow), then pixel resets of 15 ns and 300 ns after one underflow and of 15 ns after two, after each of which `UNDERFLOWS` must still equal the underflows shown on the video outputs. Meanwhile port 0 starts on 36 clocks a line, is disabled at line 1 and given 26 clocks and 40 lines, and is then disabled at line 10 and given the case's timing, each time while its stopped frame is beyond the new total. The stopped frame must end in blanking with its own timing, and a frame of the new timing must be shown within 8 us of the enable. Port 0 then restarts with `RB_START` 500 and `FSYN_TARGET` 512, its lanes stop after the first block (a still fill), and `FSYN_GAIN` 0x0014F16F and then 0x000EDA2D are written 31 core cycles after a sample. That update must follow the PI law with the old gains and the next one with the new gains. Port 1 then leaves a pixel reset with 57 lines a frame, is disabled at line 1 of its first frame and is enabled 180 ns later with 35 lines, so the new data's first frame start reaches the pixel FIFO about 2 us before the stopped frame ends. Frames whose marker slot comes before that end may be lost. The first frame after it and the two that follow must be shown whole, with pixels matching throughout, `UNDERFLOWS` equal to the underflows shown and `PACKET_ERRORS` unchanged over the last two |
 | link_damage | workload | one bit wrong on lanes 0 and 2 in the SSB slot of position 3, which is rejected. Port 0 must not restart and must show frames 1 to 5 as sent, with one marker miss and exact packet counters. Once port 1 has shown frame 5 and its counters are read, lane 7 sends one character twice in the super-block before an SSB, so its words arrive half a word late with valid headers. Port 1 must show a good frame within 20 us with lane 7 running, after at most three restarts and none in the two frames that follow, and port 0 must not restart |
 
 Some checks rest on stimulus that the bench applies itself:
