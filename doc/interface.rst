@@ -770,7 +770,9 @@ Where requests meet
    * - Rate-buffer read and write on one bank in the same cycle
      - The write goes first and the read waits one cycle.
    * - Rate-buffer write while full and read in the same cycle
-     - The write is dropped and counted in ``PACKET_ERRORS``.
+     - The write is dropped and counted in ``PACKET_ERRORS``. If a frame
+       start is waiting at the pixel FIFO's head outside a shown frame, the
+       port realigns at the next frame start.
    * - ``lane_read`` and ``lane_restart`` in the same cycle
      - The restart wins and the read is ignored. The top does not raise both.
    * - ``lane_ssb`` and ``lane_restart`` in the same cycle
@@ -801,7 +803,9 @@ Where requests meet
      - The video underflows at the next active clock (line 0, clock 0 of the
        next frame after vertical blanking), is counted in ``UNDERFLOWS`` and
        finished in blanking. The new data's first frame start is kept and
-       shown after that frame.
+       shown after that frame, unless the rate buffer fills while it waits.
+       The port then realigns, and the video starts at the next frame
+       start.
    * - Two consecutive rejected slots and two consecutive misses of one
        lane on the same slot
      - One restart, counted once in ``RESTARTS``.

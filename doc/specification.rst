@@ -805,10 +805,22 @@ Each port's rate buffer holds 512 entries (2,048 pixels) in two
 ``sram_sp_256x128`` banks: entry ``k`` is in bank ``k mod 2`` at row
 ``(k div 2) mod 256``. A write has priority over a read in the same bank,
 and the read waits one cycle. Because consecutive writes alternate between
-banks, a read waits at most one cycle. A write that finds the
-buffer full is dropped and counted in ``PACKET_ERRORS``, since a packet is
-lost. Fullness is judged before the cycle's read, so a read in the same
-cycle does not make room for that write.
+banks, a read waits at most one cycle.
+
+A write that finds the buffer full is an overflow. Fullness is judged before
+the cycle's read, so a read in the same cycle does not make room for that
+write. The write is dropped and counted in ``PACKET_ERRORS``, since a packet
+is lost.
+
+An overflow while the timing generator keeps a frame-start entry at the
+pixel FIFO's head outside a shown frame (timing generator and underflow)
+also realigns the port. The buffer drops its contents and starts again as
+described below for a start of the port, and for eight core cycles the pixel
+side sees the port as not running, so the generator drains the pixel FIFO
+of the entries written before the overflow. The video starts again at the
+next frame start, as after a start from idle. The generator's wait reaches
+``core_clk`` through a ``sync_bit`` (``u_start_held_sync``), a level
+crossing that is set long before the buffer can fill.
 
 The buffer is held empty while the port is not running and while the port's
 pixel reset is asserted (as seen in ``core_clk``). When neither holds, it
@@ -829,14 +841,15 @@ entries in all. Both pointers reset together when either side is in reset.
 
 The FIFO is not reset when the port stops running. Instead the timing
 generator drains it, popping and dropping every entry while the port is not
-running, so that no entry written before a restart, a disable or a lane
-going down is shown after it. The port's ``running`` register reaches
-``pix_clk`` through a ``sync_bit`` of its own (``u_running_sync``), a level
-crossing. A stop lasts longer than the eight quiet cycles of RESTART, which
-the synchronizer catches at any ``pix_clk`` period below 8 ns. A restart
-that an SSB follows closely can end before every stale entry has been
-popped, and the drain therefore goes on after the port runs again until the
-FIFO is empty.
+running, so that no entry written before a restart, a disable, a lane going
+down or a realignment of the rate buffer is shown after it. A copy of the
+port's ``running`` register, which is also low for eight cycles after a
+realignment, reaches ``pix_clk`` through a ``sync_bit`` of its own
+(``u_running_sync``), a level crossing. A stop lasts at least as long as the
+eight quiet cycles of RESTART, which the synchronizer catches at any
+``pix_clk`` period below 8 ns. A restart that an SSB follows closely can end
+before every stale entry has been popped, and the drain therefore goes on
+after the port runs again until the FIFO is empty.
 
 When the port runs again, the new frame-start entry leaves the rate buffer
 only once the fill has reached ``RB_START``, and at the full link rate a
@@ -865,18 +878,30 @@ the frame starts at line 0, clock 0, and frames follow one another from
 then on. A frame whose line 0, clock 0 finds no frame-start entry at the
 head underflows there. Every active clock pops one entry.
 
-An underflow is an active clock at which the FIFO is empty, or the first
-pop of a line that does not carry line start (and frame start on line 0).
-From an underflow on, DE is low and the pixel data zero for the rest of the
+An underflow is an active clock at which the FIFO is empty, or the first pop
+of a line that does not carry line start (and frame start on line 0). From
+an underflow on, DE is low and the pixel data zero for the rest of the
 frame, and the syncs follow the frame's timing. ``UNDERFLOWS`` counts the
 underflow once. Because the link goes on delivering the broken frame, the
 generator pops and drops every entry that does not carry frame start from
-the underflow on, and keeps a frame-start entry at the head. Otherwise the
-rate buffer would overflow and the next frame would be lost as well. At the
-end of the frame that underflowed, the generator starts the next frame at
-once if its frame-start entry is at the head. If not, it goes idle and waits
-for one as after reset. ``PORT_STATUS[5]`` (video locked) is high while the
-generator runs a frame that has had no underflow.
+the underflow on, and keeps a frame-start entry at the head, so that the
+next frame can follow at once. At the end of the frame that underflowed, the
+generator starts the next frame at once if its frame-start entry is at the
+head. If not, it goes idle and waits for one as after reset.
+``PORT_STATUS[5]`` (video locked) is high while the generator runs a frame
+that has had no underflow.
+
+A frame-start entry can reach the head long before the end of a blank
+frame, for example when the port runs again in a stopped frame, or when the
+source's frames are longer than the programmed timing. While it waits the
+rate buffer fills, and if the buffer overflows, the waiting entry is drained
+with the FIFO and that frame is lost (rate buffer). The generator is then
+idle, or goes idle at the end of the blank frame, and starts with the next
+frame start as after reset. A frame start that waits at the head in the
+blanking of a shown frame, or while the generator is idle, is not drained,
+and an overflow then drops writes only. An idle generator starts a frame as
+soon as ``timing_ready`` is high, and the handover takes a few pixel clocks,
+far less than the buffer needs to fill.
 
 While the port is not running, and until the drain that follows is over, the
 generator drops every entry, frame starts included, and starts no frame. A

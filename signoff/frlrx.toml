@@ -92,7 +92,13 @@ reason = "underflow pulse as a toggle, and the video locked level read as status
 scheme = "synchroniser"
 from = ["*"]
 to = ["u_port*.u_running_sync.meta_q"]
-reason = "port running level, which makes the pixel side drain its fifo while the port is stopped"
+reason = "port running level, which makes the pixel side drain its fifo while the port is stopped or its rate buffer realigns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*"]
+to = ["u_port*.u_start_held_sync.meta_q"]
+reason = "level set while the timing generator keeps a frame start waiting outside a shown frame, which lets a rate-buffer overflow realign the port"
 
 [[crossing]]
 scheme = "qualified"

@@ -67,6 +67,11 @@ module frl_port (
   logic [121:0] fifo_entry;
   logic [9:0]   fill;
   logic         overflow;
+  logic         start_held;
+  logic         start_held_core;
+  logic         realign;
+  logic [2:0]   discard_count_q;
+  logic         video_running_q;
   logic         running_pix;
   logic         head_valid;
   logic [121:0] head;
@@ -166,6 +171,7 @@ module frl_port (
     .rst         (core_rst),
     .scan_en     (scan_en),
     .flush       (buffer_flush_q),
+    .realign     (start_held_core),
     .start_fill  (rb_start),
     .entry_valid (entry_valid),
     .entry       (entry),
@@ -229,11 +235,42 @@ module frl_port (
     .q   (timing_ready_pix)
   );
 
+  // realignment
+  // After an overflow that restarts the rate buffer, the pixel side sees the port stopped for eight
+  // cycles, as long as a RESTART's quiet time, so that it drains the frame start it was keeping and the
+  // entries behind it.
+  sync_bit #(.WIDTH(1)) u_start_held_sync (
+    .clk (core_clk),
+    .rst (core_rst),
+    .d   (start_held),
+    .q   (start_held_core)
+  );
+
+  assign realign = overflow && start_held_core;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      discard_count_q <= 3'd0;
+    end else if (realign) begin
+      discard_count_q <= 3'd7;
+    end else if (discard_count_q != 3'd0) begin
+      discard_count_q <= discard_count_q - 3'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      video_running_q <= 1'b0;
+    end else begin
+      video_running_q <= running && !realign && discard_count_q == 3'd0;
+    end
+  end
+
   // pixel side
   sync_bit #(.WIDTH(1)) u_running_sync (
     .clk (pix_clk),
     .rst (pix_rst),
-    .d   (running),
+    .d   (video_running_q),
     .q   (running_pix)
   );
 
@@ -260,7 +297,8 @@ module frl_port (
     .vid_hsync     (vid_hsync),
     .vid_vsync     (vid_vsync),
     .underflow     (underflow),
-    .frame_active  (frame_active)
+    .frame_active  (frame_active),
+    .start_held    (start_held)
   );
 
   // a pixel reset alone leaves the toggle alone, because only a core reset clears its copy

@@ -3,6 +3,7 @@ module rate_buffer (
   input  logic         rst,
   input  logic         scan_en,
   input  logic         flush,
+  input  logic         realign,
   input  logic [15:0]  start_fill,
   input  logic         entry_valid,
   input  logic [121:0] entry,
@@ -34,6 +35,7 @@ module rate_buffer (
   logic         below_last_q;
   logic [9:0]   fill_up;
   logic [9:0]   fill_down;
+  logic         restart;
 
   logic [1:0]   bank_ce_q;
   logic [1:0]   bank_we_q;
@@ -60,6 +62,11 @@ module rate_buffer (
 
   assign overflow = !flush && entry_valid && full;
 
+  // While the timing generator keeps a frame start waiting, a write that finds the buffer full drops the
+  // contents, and the buffer seeks the next frame start as after a flush. The waiting frame would otherwise
+  // hold back the frames behind it, and the video would never realign with the link.
+  assign restart = flush || (overflow && realign);
+
   assign fill_up = fill + 10'd1;
   assign fill_down = fill - 10'd1;
 
@@ -67,7 +74,7 @@ module rate_buffer (
   assign in_flight = {3'd0, read_s1_q} + {3'd0, read_s2_q} + {3'd0, fifo_write};
 
   always_ff @(posedge clk) begin
-    if (rst || flush) begin
+    if (rst || restart) begin
       below_depth_q <= 1'b0;
       below_last_q <= 1'b0;
     end else begin
@@ -83,7 +90,7 @@ module rate_buffer (
                     !(write_now && write_ptr_q[0] == read_ptr_q[0]);
 
   always_ff @(posedge clk) begin
-    if (rst || flush) begin
+    if (rst || restart) begin
       state_q <= SEEK;
       write_ptr_q <= 9'd0;
       read_ptr_q <= 9'd0;
@@ -123,7 +130,7 @@ module rate_buffer (
   // bank inputs
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
-      if (rst || flush) begin
+      if (rst || restart) begin
         bank_ce_q[bank] <= 1'b0;
         bank_we_q[bank] <= 1'b0;
       end else begin
@@ -174,7 +181,7 @@ module rate_buffer (
 
   // read data to the pixel fifo
   always_ff @(posedge clk) begin
-    if (rst || flush) begin
+    if (rst || restart) begin
       read_s1_q <= 1'b0;
       read_s2_q <= 1'b0;
       fifo_write <= 1'b0;

@@ -21,7 +21,8 @@ module timing_gen (
   output logic         vid_hsync,
   output logic         vid_vsync,
   output logic         underflow,
-  output logic         frame_active
+  output logic         frame_active,
+  output logic         start_held
 );
 
   typedef enum logic [1:0] {
@@ -184,6 +185,15 @@ module timing_gen (
   assign v_sync_end = {1'b0, v_sync_start_q} + {1'b0, v_sync_width_q};
   assign h_window = counting && h_q >= h_sync_start_q && {1'b0, h_q} < h_sync_end;
   assign v_window = counting && v_q >= v_sync_start_q && {1'b0, v_q} < v_sync_end;
+
+  // frame start kept at the head outside a shown frame
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_held <= 1'b0;
+    end else begin
+      start_held <= head_valid && head[121] && !draining && (state_q == BLANK || stopped_q);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
