@@ -13,6 +13,9 @@ set database $::env(RESULTS_DIR)/$::env(HOLD_DATABASE)
 read_db $database
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
+# The platform bars the HB delay cells with every other xp cell. Freed, they took this repair
+# from 6,480 BUFx2 (473 um2) to 3,510 HB4xp67 (359 um2) at the top (run 041).
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/$::env(DESIGN_NAME).$mode.sdc
