@@ -17,6 +17,7 @@ module rate_buffer_tb;
     .rst         (rst),
     .scan_en     (1'b0),
     .flush       (flush),
+    .realign     (1'b0),
     .start_fill  (start_fill),
     .entry_valid (entry_valid),
     .entry       (entry),

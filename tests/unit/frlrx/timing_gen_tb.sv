@@ -46,7 +46,8 @@ module timing_gen_tb;
     .vid_hsync     (vid_hsync),
     .vid_vsync     (vid_vsync),
     .underflow     (underflow),
-    .frame_active  (frame_active)
+    .frame_active  (frame_active),
+    .start_held    ()
   );
 
   always #1.6835 clk = !clk;
