@@ -6,7 +6,7 @@ The architecture was reviewed twice before design work, and once more after
 the first full pass to GDS. Each finding was shown with a failing case, and
 the specification carries every fix. The first review gave DR1 to DR11, the
 second R2-1 to R2-5, and the review of the changes after the first full pass
-DR12 to DR15. Rows I-1 to I-19 are faults found later by synthesis, the
+DR12 to DR15. Rows I-1 to I-21 are faults found later by synthesis, the
 floorplan, the flow, the testbench and sign-off, kept in the same form.
 
 A status of "passes" for a testbench run means that the run passes on RTL at
@@ -509,6 +509,31 @@ Findings
      - fails on run 032: one M2 corner-spacing marker (rule M2.S.6) between
        two hold buffers' nets. Passes on runs 036 and 037 with the closing
        route, no marker
+   * - I-20
+     - A frame start that reached the pixel FIFO's head long before the end
+       of a blank or stopped frame waited there while the rate buffer filled
+       and dropped writes. The frame behind it showed wrong pixels with DE
+       high, and the display never realigned with the source, so every
+       later frame broke the same way.
+     - high
+     - An overflow while the generator holds a frame start outside a shown
+       frame restarts the rate buffer, and the pixel side drains its FIFO as
+       after a stop. The video starts again at the next frame start.
+     - ``video_registers`` (stop in a frame of 57 lines, enable 180 ns later
+       with 35)
+     - fails on 3c05dde (wrong pixels with DE high from line 23, frames
+       lost, ``PACKET_ERRORS`` rising). Passes on ee46af8
+   * - I-21
+     - The tree builder, left to choose its buffers, built the top's tree of
+       BUFx24 alone and added dummy loads at its leaves, and the hold repair
+       after the tree could not use the HB delay cells. With the mended RTL
+       the top's cells read 53.5% utilization against 52% (run 039).
+     - medium
+     - A BUFx12 tree without dummy loads, and the HB cells freed for the
+       repair after the tree (run 041).
+     - the project's floorplan check on the top's final database
+     - fails on run 039 (53.5%). Run 041 reads 5,427.2 um2 of cells after the
+       tree against 5,802.4 um2 as built. The routed figure is not read yet
 
 Tests and runs
 ==============

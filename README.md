@@ -12,22 +12,18 @@ The design is specified in [doc/specification.rst](doc/specification.rst), its p
 The picture shows the routed top of run 039 after its ECO: the eight partitions in the west column, the
 port-buffer strip along the west edge, and the two rate-buffer SRAM pairs in the east region.
 
-**Status.** The RTL was mended after sign-off (five defects, below), and both levels were laid out again from it by
-`make signoff` from an empty build folder, run 039 ([runs/039-rtl-mends.rst](runs/039-rtl-mends.rst)). Both levels
-gave SIGNOFF PASS: the partition with setup +146.8 ps, hold +5.7 ps and hold buffers 3.54%, the top (29 checks, lock
-included) with setup +45.3 ps at SS and hold +4.0 ps, the worst over both modes and every corner. Flat timing across
-the hierarchy passes every figure at every corner (setup +18.0 ps at SS, hold +4.0 ps or more, `core_clk` skew
-through the hierarchy 79.7 / 74.1 / 75.3 ps, insertion 559.3 ps), and so do the project's other scripts but one.
-The floorplan check fails on the top's final database, whose utilization is 53.5% against 52% (hold buffers 9.03%,
-6,848 cells), so `make signoff` failed, and the miss stands in signoff/pending. The constraints of the top's `func`
-mode also changed while run 039's top ECO ran (the `cfg_clk` scan hops into the pixel domains, which the mends had
-left unbounded), so run 039 stands for no single commit. **The design is not signed off on its current RTL.** The
-next steps are the utilization miss and then one `make signoff` from an empty build folder on the commit that mends
-it. Run 040 ([runs/040-wider-top.rst](runs/040-wider-top.rst)) widened the top's east region by 3.24 um: utilization
-read 51.2%, but the die then broke the locked die-area goal (75,469 against 75,000 um2) and the top's routing and LVS
-failed on shorts in port 0's SRAM strip, so the widening is reverted and the floorplan is run 039's; the die goal
-allows at most 1.76 um of widening, less than the 2.01 um needed, so the top's cells must shrink instead. The layout figures of runs 030 and 036 in the table below are those of the RTL before the mends, which runs 036
-and 037 signed off at both levels.
+**Status.** The RTL was mended after sign-off (six defects, below). Run 039
+([runs/039-rtl-mends.rst](runs/039-rtl-mends.rst)) laid out both levels from the first five mends by `make signoff`
+from an empty build folder and gave SIGNOFF PASS at both levels, but the project's floorplan check failed on the top's
+final database: utilization 53.5% against 52%, and that miss stands in signoff/pending. Run 040
+([runs/040-wider-top.rst](runs/040-wider-top.rst)) widened the top instead and broke the locked die-area goal, so the
+widening is reverted; the die goal allows at most 1.76 um of widening, less than the 2.01 um needed. Run 041
+([runs/041-tree-area.rst](runs/041-tree-area.rst)) found most of the growth outside the RTL, in the clock tree's BUFx24
+buffers and dummy loads and in BUFx2 hold buffers, and commit 1b369ce changes the top's tree and hold repair, which
+took the top's cells after the tree from 5,802.4 to 5,427.2 um2. The sixth mend (the rate buffer realigns the port,
+commit ee46af8) has not been laid out yet. **The design is not signed off on its current RTL.** The next step is one
+`make signoff` from an empty build folder on the final commit. The layout figures of runs 030 and 036 in the table
+below are those of the RTL before the mends, which runs 036 and 037 signed off at both levels.
 
 The hand-off views were last written by `make handoff` from run 036's final databases, those of the RTL before
 the mends (run 038, 23 files with their manifest, both modes' constraints read back with the sources' figures at
@@ -35,14 +31,16 @@ every corner), and have not been written from the mended RTL. Release
 1.0, commit 7c425b5, was cut from the final databases of runs 025 and 026, on which flat timing missed hold in
 `shift` inside the partitions (-59.5 ps at FF), hold in `func` at FF and `core_clk` skew.
 
-RTL freeze was declared on the RTL of commit 5fa8db8. Since then `rtl/` has changed only by five mends, each in
+RTL freeze was declared on the RTL of commit 5fa8db8. Since then `rtl/` has changed only by six mends, each in
 a commit that names the testbench check it answers. The checks now stand in the runs `video_registers` and
 `link_damage`, which fail on the frozen RTL and pass on the mended one: `UNDERFLOWS` after a pixel reset (the
 underflow toggle is cleared by the core reset alone), a timing change while the port is stopped (the timing
 generator runs each frame on its own copy of the timing registers, handed over from the core side), a
 `FSYN_GAIN` write during an update (an update takes all its operands in its sample cycle), an 18-bit slip of a
-lane (the lane relocks) and a damaged SSB slot (a rejected slot that shows SSB still resets the descramblers).
-Both levels were laid out again from that RTL. No earlier ECO script or patch is left out of the new layout,
+lane (the lane relocks), a damaged SSB slot (a rejected slot that shows SSB still resets the descramblers) and a
+frame start that reaches the head of the pixel FIFO long before a stopped frame ends (a rate-buffer overflow
+while it waits realigns the port at the next frame start). The sixth check fails on 3c05dde and passes on
+ee46af8. Run 039 laid out both levels from the first five mends. No earlier ECO script or patch is left out of the new layout,
 since the ECO sessions of both levels are stages of the flow. A later change to `rtl/` needs a reason from a
 report, a review or a failing test, named in its commit.
 
@@ -59,7 +57,7 @@ both levels' netlists and extracted parasitics.
 | Port pixel rate | at least 1,188 Mpixel/s | 1,188.001 Mpixel/s | testbench `workload` |
 | Correction latency | at most 16 core cycles | 12 cycles, measured by the testbench at the pins of a copy of each lane, on the RTL (sign-off's bench check) and on the partition's synthesized and final netlists (sign-off's gatesim, `synth/test=latency` and `final/test=latency`) | testbench `latency`, run 039 (the partition's sign-off) |
 | Mutants caught, partition | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 with the partition's pin bench, 28 of 30 and 15 of 20 by the testbench alone | sign-off's mutant check on the mended RTL (commit 5481c8c and the pin bench's `window` run) |
-| Mutants caught, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | sign-off's mutant check on the mended RTL (commit 5481c8c) |
+| Mutants caught, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | sign-off's mutant check on the RTL of commit ee46af8 |
 | Setup at SS, partition | no negative slack | +146.8 ps (sign-off) | run 039 |
 | Hold at SS / TT / FF, partition, func | no negative slack | +17.2 / +14.5 / +7.5 ps (flow's closure report on the final database); sign-off's worst hold over both modes and all corners +7.5 ps | run 030 |
 | Hold at SS / TT / FF, partition, shift | no negative slack | +34.6 / +19.4 / +7.5 ps (flow's closure report) | run 030 |
