@@ -706,8 +706,9 @@ of ``rtl/`` with its mutant applied, where it must fail.
 The counts below come from ``signoff run --only mutants`` at each level on the
 RTL of commit 5481c8c, whose mends changed the draw. The partition was run
 before and after the ``window`` run of its pin bench, with the same draw. The
-top's run was not repeated, because its new test is a unit test, which
-sign-off does not run. At a release the extra bench does not count, and the
+top's run was not repeated then, because its new test is a unit test, which
+sign-off does not run. The sixth mend (commit ee46af8) changed the top's draw
+again, and the top's run on its RTL left the same three survivors. At a release the extra bench does not count, and the
 partition stays at 28 of 30 and 15 of 20 by the testbench alone, above the bars
 of 26 and 14.
 
@@ -733,12 +734,12 @@ of 26 and 14.
    * - top
      - all modules
      - 28 of 30
-     - 28 of 30 (not rerun)
+     - 28 of 30 (ee46af8)
      - ``MARKER_MISSES`` bit 10, merge without lane 7
    * - top
      - control logic
      - 19 of 20
-     - 19 of 20 (not rerun)
+     - 19 of 20 (ee46af8)
      - ``any_sr`` of ``port_deskew``
 
 .. list-table::
