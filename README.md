@@ -7,23 +7,25 @@ in four 256x128 SRAMs and regenerates 4:4:4 timing at four pixels per pixel cloc
 The design is specified in [doc/specification.rst](doc/specification.rst), its ports and registers in
 [doc/interface.rst](doc/interface.rst), and chip integration in [doc/integration.rst](doc/integration.rst).
 
-![routed top](runs/039-frlrx-routed.png)
+![routed top](runs/042-frlrx-routed.png)
 
-The picture shows the routed top of run 039 after its ECO: the eight partitions in the west column, the
+The picture shows the routed top of run 042 after its ECO: the eight partitions in the west column, the
 port-buffer strip along the west edge, and the two rate-buffer SRAM pairs in the east region.
 
 **Status.** The RTL was mended after sign-off (six defects, below). Run 039
-([runs/039-rtl-mends.rst](runs/039-rtl-mends.rst)) laid out both levels from the first five mends by `make signoff`
-from an empty build folder and gave SIGNOFF PASS at both levels, but the project's floorplan check failed on the top's
-final database: utilization 53.5% against 52%, and that miss stands in signoff/pending. Run 040
-([runs/040-wider-top.rst](runs/040-wider-top.rst)) widened the top instead and broke the locked die-area goal, so the
-widening is reverted; the die goal allows at most 1.76 um of widening, less than the 2.01 um needed. Run 041
-([runs/041-tree-area.rst](runs/041-tree-area.rst)) found most of the growth outside the RTL, in the clock tree's BUFx24
-buffers and dummy loads and in BUFx2 hold buffers, and commit 1b369ce changes the top's tree and hold repair, which
-took the top's cells after the tree from 5,802.4 to 5,427.2 um2. The sixth mend (the rate buffer realigns the port,
-commit ee46af8) has not been laid out yet. **The design is not signed off on its current RTL.** The next step is one
-`make signoff` from an empty build folder on the final commit. The layout figures of runs 030 and 036 in the table
-below are those of the RTL before the mends, which runs 036 and 037 signed off at both levels.
+([runs/039-rtl-mends.rst](runs/039-rtl-mends.rst)) laid out both levels from the first five mends and passed sign-off
+at both levels, but the top's utilization read 53.5% against 52%. Run 040 ([runs/040-wider-top.rst](runs/040-wider-top.rst))
+widened the top instead and broke the locked die-area goal, so that widening is reverted. Run 041
+([runs/041-tree-area.rst](runs/041-tree-area.rst)) found most of the growth in the clock tree's BUFx24 buffers and
+dummy loads and in BUFx2 hold buffers, and commit 1b369ce builds the top's tree of BUFx12 without dummy loads and
+gives the hold repair after the tree the HB delay cells. Run 042 ([runs/042-tree-signoff.rst](runs/042-tree-signoff.rst)),
+`make signoff` on 1b369ce with the sixth mend, gave SIGNOFF PASS at both levels (top setup +2.8 ps at SS, hold
++4.7 ps) and utilization 51.9%, and every project script passed but flat timing, which reads hold in `shift` at FF of
+-3.9 ps at the output `vid1_de`. That miss stands in signoff/pending. Run 042 reused the partition's stages by
+checksum, so it was not a run from an empty build folder. **The design is not signed off on its current RTL.** The
+next steps are the `vid*` output hold in `shift` and then one `make signoff` from an empty build folder on the final
+commit. The layout figures of runs 030 and 036 in the table below are those of the RTL before the mends, which runs
+036 and 037 signed off at both levels.
 
 The hand-off views were last written by `make handoff` from run 036's final databases, those of the RTL before
 the mends (run 038, 23 files with their manifest, both modes' constraints read back with the sources' figures at
@@ -40,7 +42,7 @@ generator runs each frame on its own copy of the timing registers, handed over f
 lane (the lane relocks), a damaged SSB slot (a rejected slot that shows SSB still resets the descramblers) and a
 frame start that reaches the head of the pixel FIFO long before a stopped frame ends (a rate-buffer overflow
 while it waits realigns the port at the next frame start). The sixth check fails on 3c05dde and passes on
-ee46af8. Run 039 laid out both levels from the first five mends. No earlier ECO script or patch is left out of the new layout,
+ee46af8. Run 039 laid out both levels from the first five mends, and run 042 from all six. No earlier ECO script or patch is left out of the new layout,
 since the ECO sessions of both levels are stages of the flow. A later change to `rtl/` needs a reason from a
 report, a review or a failing test, named in its commit.
 
@@ -61,16 +63,16 @@ both levels' netlists and extracted parasitics.
 | Setup at SS, partition | no negative slack | +146.8 ps (sign-off) | run 039 |
 | Hold at SS / TT / FF, partition, func | no negative slack | +17.2 / +14.5 / +7.5 ps (flow's closure report on the final database); sign-off's worst hold over both modes and all corners +7.5 ps | run 030 |
 | Hold at SS / TT / FF, partition, shift | no negative slack | +34.6 / +19.4 / +7.5 ps (flow's closure report) | run 030 |
-| Setup at SS, top | no negative slack | +45.3 ps in func (sign-off), +18.0 ps by flat timing | run 039 |
-| Hold, top | no negative slack | +4.0 ps, the worst over both modes and every corner (sign-off, partitions by their views); flat timing: func +4.0 / +5.7 / +4.4 ps, shift +5.5 / +5.7 / +4.4 ps at SS / TT / FF | run 039 |
+| Setup at SS, top | no negative slack | +2.8 ps in func (sign-off), +2.8 ps by flat timing | run 042 |
+| Hold, top | no negative slack | +4.7 ps, the worst over both modes and every corner (sign-off, partitions by their views); flat timing: func +6.9 / +5.4 / +1.4 ps, shift +13.6 / +12.3 / **-3.9 ps, missed** at SS / TT / FF (`vid1_de`) | run 042 |
 | Hold buffers, partition | at most 8% of cell area | 3.54% (1,332 cells, 103.8 um2) | run 039 |
-| Hold buffers, top | at most 10% of cell area | 9.03% (6,848 cells, 510.0 um2: 6,477 BUFx2 and 371 HB4xp67 delay cells) on the mended RTL; 7.72% (5,094 cells) on run 036 | run 039 |
+| Hold buffers, top | at most 10% of cell area | 7.10% (3,691 cells, 376.7 um2, HB4xp67 delay cells but one BUFx2); 9.03% on run 039 | run 042 |
 | core_clk skew inside the partition | 60 ps share (80 ps per domain) | 49.0 ps at SS, 46.1 at TT, 48.7 at FF | run 030 |
 | core_clk insertion inside the partition | at most 350 ps | 314.8 ps at SS, 246.3 at TT, 208.6 at FF | run 030 |
-| Insertion top pin to leaf, skew through the hierarchy | 595 ps, 100 ps | 559.3 ps and 79.7 ps at SS (74.1 at TT, 75.3 at FF), flat timing on sign-off's netlists and SPEF; the top's own registers 51.7 / 39.5 / 47.9 ps against 80 ps | run 039 |
-| cfg_clk insertion | at most 420 ps | 401.8 ps at SS (18.2 ps to spare), 326.4 at TT, 286.7 at FF (flat timing) | run 039 |
-| SLVT share of cells | at most 28% | 11.0% partition (run 030), 4.1% top (run 039) | run 030, run 039 |
-| Utilization | 54% partition, 52% top | partition 53.6% (floorplan check, run 030); top **53.5%, missed** on the mended RTL (floorplan check on the final database, core less the partitions), 50.7% on run 030 | run 039 |
+| Insertion top pin to leaf, skew through the hierarchy | 595 ps, 100 ps | 577.1 ps and 78.2 ps at SS (80.4 at TT, 85.3 at FF), flat timing on sign-off's netlists and SPEF; the top's own registers 78.2 / 65.3 / 58.0 ps against 80 ps | run 042 |
+| cfg_clk insertion | at most 420 ps | 410.8 ps at SS (9.2 ps to spare), 331.2 at TT, 289.2 at FF (flat timing) | run 042 |
+| SLVT share of cells | at most 28% | 11.0% partition (run 030), 4.1% top (run 042) | run 030, run 042 |
+| Utilization | 54% partition, 52% top | partition 53.6% (floorplan check, run 030); top 51.9% (floorplan check on the final database, core less the partitions), 53.5% on run 039 | run 042 |
 | Top channels | at most 12 um | 12.000 um access strips, 9.059 um gaps, 2.430 um port-buffer strip | run 030 |
 | Static IR drop | 1% partition, 2% top | partition 0.53% on VDD and 0.49% on VSS; top 1.81% (sign-off, with the partitions' and SRAMs' power as estimates) | run 025, run 026 |
 | Routing layers | partition M1 to M6, top to M7 | partition M2 to M6 signals, M1 to M6 supply; top M2 to M7 signals, supply to M9 | run 030 |
@@ -87,7 +89,7 @@ Hold buffers by cause (`scripts/hold_buffers.py`, both levels after their ECO, t
 | others (scan inputs and data within one tree, SRAM inputs, ports) | 800 | 3,502 |
 | all, share of cell area (budget) | 1,440, 3.82% (8%) | 5,094, 7.72% (10%) |
 
-[signoff/pending](signoff/pending) holds the one open item: the top's utilization on the mended RTL (53.5% against 52%, run 039).
+[signoff/pending](signoff/pending) holds the one open item: flat timing's hold in `shift` at FF at the output `vid1_de` (-3.9 ps, run 042).
 
 ## Using the repository
 
