@@ -533,7 +533,7 @@ Findings
        repair after the tree (run 041).
      - the project's floorplan check on the top's final database
      - fails on run 039 (53.5%). Run 041 reads 5,427.2 um2 of cells after the
-       tree against 5,802.4 um2 as built. The routed figure is not read yet
+       tree against 5,802.4 um2 as built. Passes on run 042 (51.9%)
 
 Tests and runs
 ==============
@@ -703,14 +703,15 @@ sign-off as an extra bench of the partition. The other new tests are unit
 tests, and ``make -C tests/unit survivors-mutated`` runs each of them on a copy
 of ``rtl/`` with its mutant applied, where it must fail.
 
-The counts below come from ``signoff run --only mutants`` at each level on the
-RTL of commit 5481c8c, whose mends changed the draw. The partition was run
-before and after the ``window`` run of its pin bench, with the same draw. The
-top's run was not repeated then, because its new test is a unit test, which
-sign-off does not run. The sixth mend (commit ee46af8) changed the top's draw
-again, and the top's run on its RTL left the same three survivors. At a release the extra bench does not count, and the
-partition stays at 28 of 30 and 15 of 20 by the testbench alone, above the bars
-of 26 and 14.
+The counts below come from ``signoff run --only mutants`` at each level on
+the RTL of commit 5481c8c, whose mends changed the draw. The partition was
+run before and after the ``window`` run of its pin bench, with the same
+draw. The top's run was not repeated then, because its new test is a unit
+test, which sign-off does not run. The sixth mend (commit ee46af8) changed
+the top's draw again, and the top's run on its RTL left the same three
+survivors. At a release the extra bench does not count, and the partition
+stays at 28 of 30 and 15 of 20 by the testbench alone, above the bars of 26
+and 14.
 
 .. list-table::
    :header-rows: 1

@@ -67,5 +67,8 @@ runs. The estimate for the routed top is 5,427 um2 plus what the ECO adds. Run 0
 84.5 um2 to the 5,772.0 um2 that its tree stage left, which would end at about 5,512 um2, at the
 limit, so the routed figure decides (run 042).
 
+No layout picture was kept: the trials' databases were overwritten by later trials in the same
+folders. The routed top with all three changes is pictured in run 042's record.
+
 Not checked here: setup after the tree (the tree stage's report reads the unaligned tree), clock
 slew, and anything after the hold repair.

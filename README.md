@@ -42,8 +42,8 @@ generator runs each frame on its own copy of the timing registers, handed over f
 lane (the lane relocks), a damaged SSB slot (a rejected slot that shows SSB still resets the descramblers) and a
 frame start that reaches the head of the pixel FIFO long before a stopped frame ends (a rate-buffer overflow
 while it waits realigns the port at the next frame start). The sixth check fails on 3c05dde and passes on
-ee46af8. Run 039 laid out both levels from the first five mends, and run 042 from all six. No earlier ECO script or patch is left out of the new layout,
-since the ECO sessions of both levels are stages of the flow. A later change to `rtl/` needs a reason from a
+ee46af8. Run 039 laid out both levels from the first five mends, and run 042 from all six. No earlier ECO script
+or patch is left out of the new layout, since the ECO sessions of both levels are stages of the flow. A later change to `rtl/` needs a reason from a
 report, a review or a failing test, named in its commit.
 
 ## Targets and results
