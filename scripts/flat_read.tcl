@@ -2,12 +2,56 @@
 # parasitics, and the registers' clock latencies. Sourced by flat timing (scripts/flat_timing.tcl)
 # and by the top's clock alignment (flow/frlrx/clock_pins.tcl), so that both read alike.
 
-# standard-cell and macro libraries of one corner (tag SS, TT or FF)
-proc flat_libraries { platform tag } {
+# OpenSTA passes no edge through an ICG whose enable or test pin is held at 1, so in shift
+# mode the gated registers lost their clock (993 on the partition) and the registers' mean
+# arrival moved. The ICG clock arcs are read without their condition, as sign-off reads them.
+proc ungated_library { library dir } {
+  set channel [open $library]
+  if { [file extension $library] eq ".gz" } {
+    zlib push gunzip $channel
+  }
+  set text [read $channel]
+  close $channel
+  if { ![regexp {cell\s*\(\s*"?ICG} $text] } {
+    return $library
+  }
+
+  set lines {}
+  set cell ""
+  set in_timing 0
+  foreach line [split $text \n] {
+    if { [regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> name] } {
+      set cell $name
+    } elseif { [regexp {^\s*timing\s*\(\s*\)} $line] } {
+      set in_timing 1
+    } elseif { [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\s*\(} $line] } {
+      set in_timing 0
+    }
+    if { $in_timing && [string match ICG* $cell] && [regexp {^\s*when\s*:} $line] } {
+      continue
+    }
+    lappend lines $line
+  }
+  file mkdir $dir
+  set copy $dir/[file rootname [file tail $library]]
+  if { [file extension $copy] ne ".lib" } {
+    append copy .lib
+  }
+  set channel [open $copy w]
+  puts -nonewline $channel [join $lines \n]
+  close $channel
+  return $copy
+}
+
+# standard-cell and macro libraries of one corner (tag SS, TT or FF), the ICG cells ungated
+# into dir
+proc flat_libraries { platform tag dir } {
   set libraries {}
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     foreach vt {LVT RVT SLVT} {
-      lappend libraries {*}[glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]
+      foreach library [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] {
+        lappend libraries [ungated_library $library $dir]
+      }
     }
   }
   foreach macro {fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64} {

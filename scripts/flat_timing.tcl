@@ -47,7 +47,7 @@ puts "flat $mode $corner: top $top_netlist, $top_spef"
 puts "flat $mode $corner: partition $lane_netlist, $lane_spef"
 
 source $root/scripts/flat_read.tcl
-foreach library [flat_libraries $platform $tag] {
+foreach library [flat_libraries $platform $tag $root/build/frlrx/flat/liberty] {
   read_liberty $library
 }
 if { ![llength [flat_link $top_netlist $top_spef $lane_netlist $lane_spef]] } {

@@ -13,50 +13,11 @@ set output $::env(ECO_OUTPUT)
 set session [file rootname [file tail $output]]
 set started [clock seconds]
 
-# OpenSTA passes no edge through an ICG whose enable or test pin is held at 1, so in shift
-# mode the gated registers lost their clock (993 on the partition) and the registers' mean
-# arrival moved. The ICG clock arcs are read without their condition, as sign-off reads them.
-proc ungated_library { library } {
-  set channel [open $library]
-  if { [file extension $library] eq ".gz" } {
-    zlib push gunzip $channel
-  }
-  set text [read $channel]
-  close $channel
-  if { ![regexp {cell\s*\(\s*"?ICG} $text] } {
-    return $library
-  }
-
-  set lines {}
-  set cell ""
-  set in_timing 0
-  foreach line [split $text \n] {
-    if { [regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> name] } {
-      set cell $name
-    } elseif { [regexp {^\s*timing\s*\(\s*\)} $line] } {
-      set in_timing 1
-    } elseif { [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\s*\(} $line] } {
-      set in_timing 0
-    }
-    if { $in_timing && [string match ICG* $cell] && [regexp {^\s*when\s*:} $line] } {
-      continue
-    }
-    lappend lines $line
-  }
-  file mkdir $::env(OBJECTS_DIR)/eco_liberty
-  set copy $::env(OBJECTS_DIR)/eco_liberty/[file rootname [file tail $library]]
-  if { [file extension $copy] ne ".lib" } {
-    append copy .lib
-  }
-  set channel [open $copy w]
-  puts -nonewline $channel [join $lines \n]
-  close $channel
-  return $copy
-}
+source $::env(PROJECT_DIR)/scripts/flat_read.tcl
 
 suppress_message STA 1212
 foreach library $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty [ungated_library $library]
+  read_liberty [ungated_library $library $::env(OBJECTS_DIR)/eco_liberty]
 }
 # The partitions' minimum-delay views (flow/common/abstract.tcl) give hold repair the shortest
 # clock-to-output paths, which the views themselves read 3 to 25 ps longer at FF (run 025).
@@ -483,6 +444,41 @@ proc cross_tree_short { margin } {
   return $short
 }
 
+# outputs against the flat reference
+# In shift every output's delay counts from the scan_clk register nearest the registers' mean
+# arrival. Read flat, with the partitions' registers among them, that register arrives later
+# than the one chosen here on the views: at FF on run 042, 30.0 ps later, and vid1_data[114] met
+# hold by 19.1 ps here and missed it by 11.0 ps in flat timing. Where ECO_PORT_HOLD_MARGIN names
+# the corner, each output under that hold slack in shift gets one more buffer a pass in front of
+# its port buffer.
+proc short_outputs { margin } {
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_sources [get_full_name $source]
+    }
+  }
+  set short {}
+  foreach port [all_outputs] {
+    if { [get_full_name $port] in $clock_sources } {
+      continue
+    }
+    set path [find_timing_paths -path_delay min -to $port]
+    if { [llength $path] && [get_property $path slack] < $margin } {
+      lappend short [get_full_name $port]
+    }
+  }
+  return $short
+}
+
+set port_margin ""
+set port_short {}
+if { $mode eq "shift" && [info exists ::env(ECO_PORT_HOLD_MARGIN)] && [dict exists $::env(ECO_PORT_HOLD_MARGIN) $corner] } {
+  set port_margin [dict get $::env(ECO_PORT_HOLD_MARGIN) $corner]
+  set port_short [short_outputs $port_margin]
+  utl::info FLW 956 "$mode $corner: [llength $port_short] outputs under $port_margin ps of hold: [join $port_short {, }]"
+}
+
 set cross_margin ""
 set cross_short {}
 if { $mode eq "shift" && [info exists ::env(ECO_CROSS_HOLD_MARGIN)] } {
@@ -501,7 +497,8 @@ if { $corner eq "typical" && $clock_slew_limit > 0 } {
 if { $aligning } {
   lassign {0 0 0 0} setup_failing hold_failing electrical clock_slew_nets
   set bare_ports {}
-} elseif { $setup_failing + $hold_failing + $electrical + [llength $bare_ports] + $clock_slew_nets + [llength $cross_short] == 0 } {
+} elseif { $setup_failing + $hold_failing + $electrical + [llength $bare_ports] + $clock_slew_nets + [llength $cross_short]
+           + [llength $port_short] == 0 } {
   # the copy takes the time of its writing, so that a stopped ECO does not run this session again
   utl::info FLW 953 "no miss in $mode at $corner, the database is passed on unchanged"
   file copy -force $input $output
@@ -684,6 +681,36 @@ if { $cross_margin ne "" } {
   }
   set left [llength [cross_tree_short $cross_margin]]
   utl::info FLW 995 "$mode $corner: $cross_buffers buffers between the two trees, $left endpoints still under $cross_margin ps"
+}
+
+if { $port_margin ne "" } {
+  set port_buffers 0
+  for { set pass 0 } { $pass < 4 } { incr pass } {
+    set short [short_outputs $port_margin]
+    if { ![llength $short] } {
+      break
+    }
+    foreach port $short {
+      set driver [[[$block findBTerm $port] getNet] getFirstOutput]
+      set inputs [lmap iterm [expr { $driver == "NULL" ? {} : [[$driver getInst] getITerms] }] {
+        expr { [$iterm isInputSignal] && [$iterm getNet] != "NULL" ? $iterm : [continue] }
+      }]
+      if { [llength $inputs] != 1 } {
+        utl::warn FLW 956 "$port left short: its driver is not a one-input port buffer"
+        continue
+      }
+      set input [lindex $inputs 0]
+      set name [unique_name $block port_hold_]
+      if { [catch { insert_buffer -buffer_cell $hold_cell -load_pins [get_pins [[$input getInst] getName]/[[$input getMTerm] getName]] \
+                      -buffer_name $name -net_name ${name}_net } message] } {
+        utl::warn FLW 956 "$port left short: $message"
+        continue
+      }
+      incr port_buffers
+    }
+  }
+  set left [short_outputs $port_margin]
+  utl::info FLW 956 "$mode $corner: $port_buffers buffers in front of outputs, [llength $left] still under $port_margin ps"
 }
 
 if { $clock_slew_nets } {

@@ -8,7 +8,7 @@ source $::env(PROJECT_DIR)/scripts/flat_read.tcl
 set corner $::env(PINS_CORNER)
 set tag [dict get { slow SS typical TT fast FF } $corner]
 
-foreach library [flat_libraries $::env(PLATFORM_DIR) $tag] {
+foreach library [flat_libraries $::env(PLATFORM_DIR) $tag $::env(OBJECTS_DIR)/flat_liberty] {
   read_liberty $library
 }
 set lanes [flat_link $::env(PINS_TOP_NETLIST) $::env(PINS_TOP_SPEF) $::env(PINS_LANE_NETLIST) $::env(PINS_LANE_SPEF)]
