@@ -6,7 +6,7 @@ The architecture was reviewed twice before design work, and once more after
 the first full pass to GDS. Each finding was shown with a failing case, and
 the specification carries every fix. The first review gave DR1 to DR11, the
 second R2-1 to R2-5, and the review of the changes after the first full pass
-DR12 to DR15. Rows I-1 to I-21 are faults found later by synthesis, the
+DR12 to DR15. Rows I-1 to I-22 are faults found later by synthesis, the
 floorplan, the flow, the testbench and sign-off, kept in the same form.
 
 A status of "passes" for a testbench run means that the run passes on RTL at
@@ -534,6 +534,25 @@ Findings
      - the project's floorplan check on the top's final database
      - fails on run 039 (53.5%). Run 041 reads 5,427.2 um2 of cells after the
        tree against 5,802.4 um2 as built. Passes on run 042 (51.9%)
+   * - I-22
+     - Flat timing read the stock ICG models, whose clock arcs hold only
+       while the enable or test pin is low. In ``shift`` every register
+       behind a clock gate lost its clock there, so the 360 ``vid*_data``
+       outputs went untimed, and the outputs' reference register (the one
+       nearest the mean ``scan_clk`` arrival) was chosen without them.
+       Read with the gated registers, that register arrives 30.0 ps later at
+       FF than the one that sign-off chooses on the partitions' views, and
+       the hold at ``vid1_data[114]`` that sign-off reads as +19.1 ps reads
+       -11.0 ps flat (run 042).
+     - medium
+     - Flat timing and the top's clock-pin reads take the ICG cells ungated,
+       as sign-off and the ECO do. The top's ECO gives each output 36 ps of
+       hold in ``shift`` at FF, read on the views.
+     - flat timing in ``shift`` at FF
+     - fails on run 042's databases (-11.0 ps). A trial ECO session on
+       them put 10 buffers in front of 7 outputs, after which flat timing
+       reads +1.4 ps (a path into ``u_lane3``) and every output +6.3 ps or
+       more. Not run yet on a whole run
 
 Tests and runs
 ==============
