@@ -552,7 +552,7 @@ Findings
      - fails on run 042's databases (-11.0 ps). A trial ECO session on
        them put 10 buffers in front of 7 outputs, after which flat timing
        reads +1.4 ps (a path into ``u_lane3``) and every output +6.3 ps or
-       more. Not run yet on a whole run
+       more. On run 043 every output reads +7.3 ps or more flat
 
 Tests and runs
 ==============

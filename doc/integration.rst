@@ -10,13 +10,14 @@ the north edge, and the core clock, frequency words, status and scan ports
 are on the south edge. The port list and register map are in the interface
 document, and the behaviour behind the ports in the specification.
 
-The design is not signed off on its current RTL, which mends five defects
+The design is not signed off on its current RTL, which mends six defects
 found after sign-off. The RTL before the mends was signed off on run 037,
 and the figures below that name runs up to 038 are of that RTL. On the
-mended RTL both levels pass their whole sign-off runs (run 039), but the
-top's utilization is 53.5% against 52%, and the run's top took changed
-constraints during its ECO. What the figures rest on is listed under known
-limits below.
+mended RTL, run 043 built both levels from an empty build folder, and both
+pass their whole sign-off runs with the top's utilization at 51.9%, but
+flat timing misses hold at FF by 0.9 ps on one path from the top into
+``u_lane3``. The hand-off views are run 043's. What the figures rest on is
+listed under known limits below.
 
 Hand-off views
 ==============
@@ -110,10 +111,11 @@ The platform has one extraction rule set for ASAP7, with one density
 model, so the three SPEF files of a level hold the same extraction. The
 corners share one interconnect, and only the cells vary with the corner.
 
-``make handoff`` on the final databases of run 036, the signed-off ones of
-the RTL before the mends, took 5.5 minutes on 8 threads from an empty ``build/handoff/`` (run 038),
-and both modes' constraints read back with the sources' figures at every
-corner. Earlier, it was run on the final databases of runs 023 and 024, with
+``make handoff`` on run 043's final databases wrote 23 files and their
+manifest, and both modes' constraints read back with the sources' figures
+at every corner. On the final databases of run 036, the signed-off ones of
+the RTL before the mends, it took 5.5 minutes on 8 threads from an empty
+``build/handoff/`` (run 038). Earlier, it was run on the final databases of runs 023 and 024, with
 the partition's views built first. It took 20 minutes on 4 threads beside
 the top's sign-off run. On run 013's partition and run 019's top, from an
 empty ``build/handoff/``, it had taken 15 minutes on 2 threads: 2.4 minutes
@@ -697,6 +699,20 @@ Known limits and estimates
        ``u_lane1`` in ``shift`` at FF, through the partition's fast view,
        was at least 9.5 ps worse than flat timing's on run 031, and the
        top's repair follows the view.
+       Until run 043, flat timing read the stock ICG models and left every
+       register behind a clock gate unclocked in ``shift``. On run 043,
+       read with them, it passes every figure but hold at FF, -0.9 ps in
+       both modes from ``lane_reg_req_q[3]`` into ``u_lane3``, where
+       sign-off reads at least +5.3 ps.
+   * - output reference in ``shift``
+     - In ``shift`` every port delay counts from the ``scan_clk`` register
+       nearest the registers' mean arrival. On the top's database with the
+       partitions' views that register is a top register, and the
+       hand-off constraints name it. Read flat, with the partitions'
+       registers among them, the register at the mean arrives 30.0 ps later
+       at FF (run 042). The top's ECO keeps 36 ps of hold at every output in
+       ``shift`` at FF, so that both readings pass (flat +7.3 ps or more on
+       run 043).
    * - partition clock ports in ``shift``
      - The partition is signed off with a BUFx2 driving each clock port,
        under which its ``scan_clk`` edge reaches its first load ahead of

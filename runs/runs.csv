@@ -41,3 +41,4 @@ run,level,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area 
 040,frl_lane and frlrx,"make signoff on b9cf55c (top east region 3.24 um wider) in run 039's build folder, partition stages taken by checksum, 09:05 to 13:45: partition SIGNOFF PASS (28 checks); top utilization 51.2% passes, but top SIGNOFF FAIL on the locked die-area goal (75,469 um2, at most 75,000) and on M2/M3 shorts in port 0's SRAM strip (routing, lvs); widening reverted",+57.1 (top sign-off func SS); +146.8 (partition),0,+4.4 (top sign-off); +5.7 (partition),0,"33 markers (sign-off routing), 8 of them shorts","top 5,664.3 um2 of cells (sign-off); partition 2,933.4 um2",b9cf55c
 041,frlrx,"trials to the hold repair after the tree (make frlrx-cts) in clones of 3c05dde with run 040's partition views: the tree as built held 750 BUFx24 clock buffers, 634 dummy loads and 6,480 BUFx2 hold buffers; a BUFx12 tree without dummy loads and HB delay cells for the repair took the cells from 5,802.4 to 5,427.2 um2 with the tree's arrivals no wider and no hold miss left (commit 1b369ce)",n/a,n/a,"+8.6 func FF, +10.0 shift FF (flow, after the repair)",n/a,n/a,"top 5,427.2 um2 of cells after the tree, 2,937 hold buffers (300.5 um2)",3c05dde (trial flow files)
 042,frl_lane and frlrx,"make signoff on 1b369ce (the sixth mend and run 041's tree changes) in run 040's build folder, partition stages taken by checksum, 17:08 to 21:02: partition SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks); top utilization 51.9% passes; flat timing fails hold in shift at FF at vid1_de (-3.9 ps), so make signoff failed on that check alone",+2.8 (top sign-off func SS); +146.8 (partition),0,+4.7 (top sign-off); +5.7 (partition); flat -3.9 shift FF,0,0,"top 5,305.5 um2 of cells (sign-off), 5,498 um2 with taps, hold buffers 7.10%; partition 2,933.4 um2",1b369ce
+043,frl_lane and frlrx,"make signoff on d6368f3 from an empty build folder in a new clone, 22:50 to 03:24: partition SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks); top utilization 51.9% passes; flat timing reads the gated registers in shift and every output at +7.3 ps or more at FF, but misses hold at FF by 0.9 ps in both modes from lane_reg_req_q[3] into u_lane3, so make signoff failed on that check alone; make handoff wrote 23 files from these databases",+0.6 (top sign-off func SS); +146.8 (partition),0,+5.3 (top sign-off); +5.7 (partition); flat -0.9 func and shift FF,0,0,"top 5,306.6 um2 of cells (sign-off), 5,499 um2 with taps, hold buffers 7.09%; partition 2,933.4 um2",d6368f3

@@ -7,29 +7,28 @@ in four 256x128 SRAMs and regenerates 4:4:4 timing at four pixels per pixel cloc
 The design is specified in [doc/specification.rst](doc/specification.rst), its ports and registers in
 [doc/interface.rst](doc/interface.rst), and chip integration in [doc/integration.rst](doc/integration.rst).
 
-![routed top](runs/042-frlrx-routed.png)
+![routed top](runs/043-frlrx-routed.png)
 
-The picture shows the routed top of run 042 after its ECO: the eight partitions in the west column, the
+The picture shows the routed top of run 043 after its ECO: the eight partitions in the west column, the
 port-buffer strip along the west edge, and the two rate-buffer SRAM pairs in the east region.
 
-**Status.** The RTL was mended after sign-off (six defects, below). Run 039
-([runs/039-rtl-mends.rst](runs/039-rtl-mends.rst)) laid out both levels from the first five mends and passed sign-off
-at both levels, but the top's utilization read 53.5% against 52%. Run 040 ([runs/040-wider-top.rst](runs/040-wider-top.rst))
-widened the top instead and broke the locked die-area goal, so that widening is reverted. Run 041
-([runs/041-tree-area.rst](runs/041-tree-area.rst)) found most of the growth in the clock tree's BUFx24 buffers and
-dummy loads and in BUFx2 hold buffers, and commit 1b369ce builds the top's tree of BUFx12 without dummy loads and
-gives the hold repair after the tree the HB delay cells. Run 042 ([runs/042-tree-signoff.rst](runs/042-tree-signoff.rst)),
-`make signoff` on 1b369ce with the sixth mend, gave SIGNOFF PASS at both levels (top setup +2.8 ps at SS, hold
-+4.7 ps) and utilization 51.9%, and every project script passed but flat timing, which reads hold in `shift` at FF of
--3.9 ps at the output `vid1_de`. That miss stands in signoff/pending. Run 042 reused the partition's stages by
-checksum, so it was not a run from an empty build folder. **The design is not signed off on its current RTL.** The
-next steps are the `vid*` output hold in `shift` and then one `make signoff` from an empty build folder on the final
-commit. The layout figures of runs 030 and 036 in the table below are those of the RTL before the mends, which runs
-036 and 037 signed off at both levels.
+**Status.** The RTL was mended after sign-off (six defects, below). Run 043
+([runs/043-clean-signoff.rst](runs/043-clean-signoff.rst)), `make signoff` on d6368f3 from an empty build folder,
+laid out both levels from the mended RTL and gave SIGNOFF PASS at both levels (top setup +0.6 ps at SS, hold
++5.3 ps), with utilization 51.9%. Every project script passed but flat timing, which misses hold at FF by 0.9 ps
+in both modes on one path from the top's `lane_reg_req_q[3]` into `u_lane3`, where sign-off, timing the
+partition by its views, reads at least +5.3 ps. That miss stands in signoff/pending. **The design is not signed
+off on its current RTL.** The next step is a hold margin in the top's ECO at FF on the paths into the partitions'
+inputs, then one more `make signoff` from an empty build folder. Until run 043, flat timing read the stock ICG
+models, which leave every register behind a clock gate unclocked in `shift`, so its `shift` figures of earlier
+runs left those registers and the `vid*_data` outputs untimed. The route to run 043 is in runs 039 to 042: the
+first five mends passed sign-off but missed utilization (53.5%, run 039), a wider top broke the die-area goal
+(run 040, reverted), and a BUFx12 tree without dummy loads with HB delay cells for hold repair met utilization
+(runs 041 and 042). The layout figures of runs 030 and 036 in the table below are those of the RTL before the
+mends, which runs 036 and 037 signed off at both levels.
 
-The hand-off views were last written by `make handoff` from run 036's final databases, those of the RTL before
-the mends (run 038, 23 files with their manifest, both modes' constraints read back with the sources' figures at
-every corner), and have not been written from the mended RTL. Release
+The hand-off views were written by `make handoff` from run 043's final databases (23 files with their manifest,
+both modes' constraints read back with the sources' figures at every corner). Release
 1.0, commit 7c425b5, was cut from the final databases of runs 025 and 026, on which flat timing missed hold in
 `shift` inside the partitions (-59.5 ps at FF), hold in `func` at FF and `core_clk` skew.
 
@@ -42,7 +41,7 @@ generator runs each frame on its own copy of the timing registers, handed over f
 lane (the lane relocks), a damaged SSB slot (a rejected slot that shows SSB still resets the descramblers) and a
 frame start that reaches the head of the pixel FIFO long before a stopped frame ends (a rate-buffer overflow
 while it waits realigns the port at the next frame start). The sixth check fails on 3c05dde and passes on
-ee46af8. Run 039 laid out both levels from the first five mends, and run 042 from all six. No earlier ECO script
+ee46af8. Run 039 laid out both levels from the first five mends, and runs 042 and 043 from all six. No earlier ECO script
 or patch is left out of the new layout, since the ECO sessions of both levels are stages of the flow. A later change to `rtl/` needs a reason from a
 report, a review or a failing test, named in its commit.
 
@@ -63,16 +62,16 @@ both levels' netlists and extracted parasitics.
 | Setup at SS, partition | no negative slack | +146.8 ps (sign-off) | run 039 |
 | Hold at SS / TT / FF, partition, func | no negative slack | +17.2 / +14.5 / +7.5 ps (flow's closure report on the final database); sign-off's worst hold over both modes and all corners +7.5 ps | run 030 |
 | Hold at SS / TT / FF, partition, shift | no negative slack | +34.6 / +19.4 / +7.5 ps (flow's closure report) | run 030 |
-| Setup at SS, top | no negative slack | +2.8 ps in func (sign-off), +2.8 ps by flat timing | run 042 |
-| Hold, top | no negative slack | +4.7 ps, the worst over both modes and every corner (sign-off, partitions by their views); flat timing: func +6.9 / +5.4 / +1.4 ps, shift +13.6 / +12.3 / **-3.9 ps, missed** at SS / TT / FF (`vid1_de`) | run 042 |
+| Setup at SS, top | no negative slack | +0.6 ps in func (sign-off), +0.6 ps by flat timing | run 043 |
+| Hold, top | no negative slack | +5.3 ps, the worst over both modes and every corner (sign-off, partitions by their views); flat timing: func +9.4 / +8.0 / **-0.9 ps, missed**, shift +13.6 / +12.3 / **-0.9 ps, missed** at SS / TT / FF (`lane_reg_req_q[3]` into `u_lane3`) | run 043 |
 | Hold buffers, partition | at most 8% of cell area | 3.54% (1,332 cells, 103.8 um2) | run 039 |
-| Hold buffers, top | at most 10% of cell area | 7.10% (3,691 cells, 376.7 um2, HB4xp67 delay cells but one BUFx2); 9.03% on run 039 | run 042 |
+| Hold buffers, top | at most 10% of cell area | 7.09% (3,689 cells, 376.5 um2, HB4xp67 delay cells but one BUFx2); 9.03% on run 039 | run 043 |
 | core_clk skew inside the partition | 60 ps share (80 ps per domain) | 49.0 ps at SS, 46.1 at TT, 48.7 at FF | run 030 |
 | core_clk insertion inside the partition | at most 350 ps | 314.8 ps at SS, 246.3 at TT, 208.6 at FF | run 030 |
-| Insertion top pin to leaf, skew through the hierarchy | 595 ps, 100 ps | 577.1 ps and 78.2 ps at SS (80.4 at TT, 85.3 at FF), flat timing on sign-off's netlists and SPEF; the top's own registers 78.2 / 65.3 / 58.0 ps against 80 ps | run 042 |
-| cfg_clk insertion | at most 420 ps | 410.8 ps at SS (9.2 ps to spare), 331.2 at TT, 289.2 at FF (flat timing) | run 042 |
-| SLVT share of cells | at most 28% | 11.0% partition (run 030), 4.1% top (run 042) | run 030, run 042 |
-| Utilization | 54% partition, 52% top | partition 53.6% (floorplan check, run 030); top 51.9% (floorplan check on the final database, core less the partitions), 53.5% on run 039 | run 042 |
+| Insertion top pin to leaf, skew through the hierarchy | 595 ps, 100 ps | 574.8 ps and 76.0 ps at SS (80.5 at TT, 85.4 at FF), flat timing on sign-off's netlists and SPEF; the top's own registers 76.0 / 63.0 / 55.8 ps against 80 ps | run 043 |
+| cfg_clk insertion | at most 420 ps | 410.8 ps at SS (9.2 ps to spare), 331.2 at TT, 289.2 at FF (flat timing) | run 043 |
+| SLVT share of cells | at most 28% | 11.5% partition, 4.1% top | run 043 |
+| Utilization | 54% partition, 52% top | partition 53.6% (floorplan check on the final database); top 51.9% (floorplan check on the final database, core less the partitions), 53.5% on run 039 | run 043 |
 | Top channels | at most 12 um | 12.000 um access strips, 9.059 um gaps, 2.430 um port-buffer strip | run 030 |
 | Static IR drop | 1% partition, 2% top | partition 0.53% on VDD and 0.49% on VSS; top 1.81% (sign-off, with the partitions' and SRAMs' power as estimates) | run 025, run 026 |
 | Routing layers | partition M1 to M6, top to M7 | partition M2 to M6 signals, M1 to M6 supply; top M2 to M7 signals, supply to M9 | run 030 |
@@ -89,7 +88,7 @@ Hold buffers by cause (`scripts/hold_buffers.py`, both levels after their ECO, t
 | others (scan inputs and data within one tree, SRAM inputs, ports) | 800 | 3,502 |
 | all, share of cell area (budget) | 1,440, 3.82% (8%) | 5,094, 7.72% (10%) |
 
-[signoff/pending](signoff/pending) holds the one open item: flat timing's hold in `shift` at FF at the output `vid1_de` (-3.9 ps, run 042).
+[signoff/pending](signoff/pending) holds the one open item: flat timing's hold at FF from `lane_reg_req_q[3]` into `u_lane3` (-0.9 ps in both modes, run 043).
 
 ## Using the repository
 
@@ -131,7 +130,9 @@ top's whole sign-off run 32 minutes at 10 cores. Run 031, from an empty build fo
 again stopped twice on a pin without access), and run 032, which resumed the top's ECO at its last alignment
 session, 39 minutes. Run 036, from an empty build folder on a new machine, took 3 hours 56 minutes (08:03 to 11:59), with the
 last route's two stopped attempts (about 43 minutes) and the closing route (18.2 minutes) in it; run 037, which
-took every stage and ECO session from it by checksum, 31 minutes.
+took every stage and ECO session from it by checksum, 31 minutes. Run 043, from an empty build folder in a new clone, took 4 hours 34
+minutes (22:50 to 03:24): the partition to its routed views 32 minutes (22:50 to 23:22), the top's ECO until 03:05 with both
+full routes at their first attempt (33.1 and 22.4 minutes), then the top's sign-off beside the project's scripts.
 
 | Folder | Contents |
 |---|---|
