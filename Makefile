@@ -302,6 +302,9 @@ frlrx_eco_typical := $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $$(PARTITION_DIR)
 # Outputs keep 36 ps of hold in shift at FF, since flat timing reads their reference register
 # 30.0 ps later than the views do (run 042, flow/common/eco.tcl).
 frlrx_port_hold := fast 36
+# Partition inputs keep 20 ps of hold at FF in both modes, since flat timing read one 13.8 ps
+# below the views (run 043, flow/common/eco.tcl).
+frlrx_lane_hold := fast 20
 .PHONY: frlrx-eco
 frlrx-eco: frlrx-finish
 	mkdir -p $(frlrx_eco)
@@ -311,7 +314,7 @@ frlrx-eco: frlrx-finish
 	for session in $(frlrx_eco_sessions); do \
 	  set -- $$(echo $$session | tr : ' '); number=$$((number + 1)); \
 	  output=$(frlrx_eco)/6_eco_$${number}_$$1_$$2.odb; \
-	  digest=$$({ sha256sum < $$input; echo $$scripts $$session $(frlrx_port_hold); } | sha256sum | cut -c1-64); \
+	  digest=$$({ sha256sum < $$input; echo $$scripts $$session $(frlrx_port_hold) $(frlrx_lane_hold); } | sha256sum | cut -c1-64); \
 	  if test -f $$output && test "$$(cat $$output.input 2>/dev/null)" = "$$digest"; then input=$$output; continue; fi; \
 	  blocked=$(BUILD)/frlrx/objects/asap7/frlrx/eco/6_eco_$${number}_$$1_$$2_blocked.txt; \
 	  rm -f $$blocked; \
@@ -319,7 +322,7 @@ frlrx-eco: frlrx-finish
 	    $(frlrx_eco_orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(frlrx_eco)/eco_script.tcl \
 	      RUN_LOG_NAME_STEM=eco_$${number}_$$1_$$2_$$attempt CORNERS=$$2 TYPICAL_LIB_FILES='$(frlrx_eco_typical)' \
 	      ECO_RELEASE_PORTS='rx_data* rx_rst_n*' ECO_CLOCK_SLEW_PS=54 ECO_ALIGN_TCL=$(CURDIR)/flow/frlrx/clock_align.tcl \
-	      ECO_PORT_HOLD_MARGIN='$(frlrx_port_hold)' ECO_MIN_VIEWS=$(abspath $(frlrx_eco_partition))/frl_lane_$${2}_min.lib \
+	      ECO_PORT_HOLD_MARGIN='$(frlrx_port_hold)' ECO_LANE_HOLD_MARGIN='$(frlrx_lane_hold)' ECO_MIN_VIEWS=$(abspath $(frlrx_eco_partition))/frl_lane_$${2}_min.lib \
 	      $${4:+DETAILED_ROUTE_END_ITERATION=$$4} ECO_MODE=$$1 ECO_HOLD_MARGIN=$$3 ECO_ATTEMPT=$$attempt ECO_INPUT=$$input ECO_OUTPUT=$$output && break; \
 	    test $$attempt = 1 -a -f $$blocked || test $$attempt = 2 -a $$1 = route || exit 1; \
 	  done; \

@@ -6,7 +6,7 @@ The architecture was reviewed twice before design work, and once more after
 the first full pass to GDS. Each finding was shown with a failing case, and
 the specification carries every fix. The first review gave DR1 to DR11, the
 second R2-1 to R2-5, and the review of the changes after the first full pass
-DR12 to DR15. Rows I-1 to I-22 are faults found later by synthesis, the
+DR12 to DR15. Rows I-1 to I-23 are faults found later by synthesis, the
 floorplan, the flow, the testbench and sign-off, kept in the same form.
 
 A status of "passes" for a testbench run means that the run passes on RTL at
@@ -553,6 +553,19 @@ Findings
        them put 10 buffers in front of 7 outputs, after which flat timing
        reads +1.4 ps (a path into ``u_lane3``) and every output +6.3 ps or
        more. On run 043 every output reads +7.3 ps or more flat
+   * - I-23
+     - A partition's view gives each input one hold arc under the
+       partition's own clock drive. At FF the ECO read hold at
+       ``u_lane3/reg_req`` as +12.9 ps, and flat timing read -0.9 ps in
+       both modes, since the register behind that input is the latest of
+       the partition's tree (run 043).
+     - medium
+     - The top's ECO keeps 20 ps of hold at FF on the partitions' inputs,
+       read on the views.
+     - flat timing at FF in both modes
+     - fails on run 043 (-0.9 ps). A trial session on run 043's database
+       put 3 buffers in front of ``reg_req``, after which flat timing reads
+       +5.3 ps at FF in both modes. Not run yet on a whole run
 
 Tests and runs
 ==============

@@ -71,8 +71,13 @@ compare of the timing registers (+2.8 ps in run 042). Neither figure was read fu
 Open
 ----
 
-The flat miss stands in signoff/pending. The next step is a hold margin in the top's ECO at FF on
-the paths into the partitions' inputs, read on the views, of the view's difference from flat
-timing, and then one more ``make signoff`` from an empty build folder.
+The flat miss stands in signoff/pending. The ECO's session at FF with the partition's minimum-delay
+view reads the path into ``u_lane3/reg_req`` at +12.9 ps, 13.8 ps above flat timing. After this
+run, the top's ECO keeps 20 ps of hold at FF on the partitions' inputs, read on the views
+(``ECO_LANE_HOLD_MARGIN``, commit after this record). One trial session in ``func`` at FF with it on
+run 043's final database put 3 buffers in front of ``reg_req`` of ``u_lane3``, ``u_lane4`` and
+``u_lane5``. Flat timing on that database, with the session's own extraction in place of
+sign-off's, then read hold of +5.3 ps at FF in both modes (``reg_req`` paths +9.2 ps or more) and
+setup of +0.6 ps at SS. ``make signoff`` has not run with that change.
 
 .. image:: 043-frlrx-routed.png

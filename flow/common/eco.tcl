@@ -479,6 +479,34 @@ if { $mode eq "shift" && [info exists ::env(ECO_PORT_HOLD_MARGIN)] && [dict exis
   utl::info FLW 956 "$mode $corner: [llength $port_short] outputs under $port_margin ps of hold: [join $port_short {, }]"
 }
 
+# partition inputs against flat timing
+# A partition's view gives each input one hold arc, read under the partition's own drive of its
+# clock port. At FF on run 043 the ECO read hold at u_lane3/reg_req as +12.9 ps and flat timing
+# as -0.9 ps, since the partition's register there is its tree's latest. Where
+# ECO_LANE_HOLD_MARGIN names the corner, each partition input under that hold slack gets one
+# more buffer a pass in front of it.
+proc short_lane_inputs { margin } {
+  set short {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    set end [get_property $path endpoint]
+    if { [$end is_top_level_port] || [get_property $end direction] ne "input" } {
+      continue
+    }
+    if { [string match u_lane* [get_full_name [get_cells -of_objects $end]]] } {
+      lappend short [get_full_name $end]
+    }
+  }
+  return $short
+}
+
+set lane_margin ""
+set lane_short {}
+if { [info exists ::env(ECO_LANE_HOLD_MARGIN)] && [dict exists $::env(ECO_LANE_HOLD_MARGIN) $corner] && $mode ne "align" } {
+  set lane_margin [dict get $::env(ECO_LANE_HOLD_MARGIN) $corner]
+  set lane_short [short_lane_inputs $lane_margin]
+  utl::info FLW 957 "$mode $corner: [llength $lane_short] partition inputs under $lane_margin ps of hold: [join $lane_short {, }]"
+}
+
 set cross_margin ""
 set cross_short {}
 if { $mode eq "shift" && [info exists ::env(ECO_CROSS_HOLD_MARGIN)] } {
@@ -498,7 +526,7 @@ if { $aligning } {
   lassign {0 0 0 0} setup_failing hold_failing electrical clock_slew_nets
   set bare_ports {}
 } elseif { $setup_failing + $hold_failing + $electrical + [llength $bare_ports] + $clock_slew_nets + [llength $cross_short]
-           + [llength $port_short] == 0 } {
+           + [llength $port_short] + [llength $lane_short] == 0 } {
   # the copy takes the time of its writing, so that a stopped ECO does not run this session again
   utl::info FLW 953 "no miss in $mode at $corner, the database is passed on unchanged"
   file copy -force $input $output
@@ -711,6 +739,26 @@ if { $port_margin ne "" } {
   }
   set left [short_outputs $port_margin]
   utl::info FLW 956 "$mode $corner: $port_buffers buffers in front of outputs, [llength $left] still under $port_margin ps"
+}
+
+if { $lane_margin ne "" } {
+  set lane_buffers 0
+  for { set pass 0 } { $pass < 4 } { incr pass } {
+    set short [short_lane_inputs $lane_margin]
+    if { ![llength $short] } {
+      break
+    }
+    foreach pin $short {
+      set name [unique_name $block lane_hold_]
+      if { [catch { insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}_net } message] } {
+        utl::warn FLW 957 "$pin left short: $message"
+        continue
+      }
+      incr lane_buffers
+    }
+  }
+  set left [short_lane_inputs $lane_margin]
+  utl::info FLW 957 "$mode $corner: $lane_buffers buffers in front of partition inputs, [llength $left] still under $lane_margin ps"
 }
 
 if { $clock_slew_nets } {

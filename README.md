@@ -18,8 +18,9 @@ laid out both levels from the mended RTL and gave SIGNOFF PASS at both levels (t
 +5.3 ps), with utilization 51.9%. Every project script passed but flat timing, which misses hold at FF by 0.9 ps
 in both modes on one path from the top's `lane_reg_req_q[3]` into `u_lane3`, where sign-off, timing the
 partition by its views, reads at least +5.3 ps. That miss stands in signoff/pending. **The design is not signed
-off on its current RTL.** The next step is a hold margin in the top's ECO at FF on the paths into the partitions'
-inputs, then one more `make signoff` from an empty build folder. Until run 043, flat timing read the stock ICG
+off on its current RTL.** The top's ECO now keeps 20 ps of hold at FF on the partitions' inputs, read on the views,
+which one trial session on run 043's database showed passing flat timing (+5.3 ps at FF in both modes), but
+`make signoff` has not run with that change. That run, from an empty build folder, is the next step. Until run 043, flat timing read the stock ICG
 models, which leave every register behind a clock gate unclocked in `shift`, so its `shift` figures of earlier
 runs left those registers and the `vid*_data` outputs untimed. The route to run 043 is in runs 039 to 042: the
 first five mends passed sign-off but missed utilization (53.5%, run 039), a wider top broke the die-area goal
