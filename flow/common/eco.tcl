@@ -690,23 +690,30 @@ for { set pass 0 } { !$aligning && $pass < 3 } { incr pass } {
   }
 }
 
-# Each endpoint between the trees that is still short gets one more buffer a pass.
-if { $cross_margin ne "" } {
-  set cross_buffers 0
-  for { set pass 0 } { $pass < 8 } { incr pass } {
-    set short [cross_tree_short $cross_margin]
+# Each pin that the finder gives gets one more buffer a pass, until none is left short.
+proc buffer_short_pins { finder margin prefix passes } {
+  set block [ord::get_db_block]
+  set buffers 0
+  for { set pass 0 } { $pass < $passes } { incr pass } {
+    set short [$finder $margin]
     if { ![llength $short] } {
       break
     }
     foreach pin $short {
-      set name [unique_name $block cross_hold_]
-      if { [catch { insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}_net } message] } {
+      set name [unique_name $block $prefix]
+      if { [catch { insert_buffer -buffer_cell $::hold_cell -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}_net } message] } {
         utl::warn FLW 969 "$pin left short: $message"
         continue
       }
-      incr cross_buffers
+      incr buffers
     }
   }
+  return $buffers
+}
+
+# endpoints between the trees
+if { $cross_margin ne "" } {
+  set cross_buffers [buffer_short_pins cross_tree_short $cross_margin cross_hold_ 8]
   set left [llength [cross_tree_short $cross_margin]]
   utl::info FLW 995 "$mode $corner: $cross_buffers buffers between the two trees, $left endpoints still under $cross_margin ps"
 }
@@ -741,22 +748,9 @@ if { $port_margin ne "" } {
   utl::info FLW 956 "$mode $corner: $port_buffers buffers in front of outputs, [llength $left] still under $port_margin ps"
 }
 
+# partition inputs
 if { $lane_margin ne "" } {
-  set lane_buffers 0
-  for { set pass 0 } { $pass < 4 } { incr pass } {
-    set short [short_lane_inputs $lane_margin]
-    if { ![llength $short] } {
-      break
-    }
-    foreach pin $short {
-      set name [unique_name $block lane_hold_]
-      if { [catch { insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}_net } message] } {
-        utl::warn FLW 957 "$pin left short: $message"
-        continue
-      }
-      incr lane_buffers
-    }
-  }
+  set lane_buffers [buffer_short_pins short_lane_inputs $lane_margin lane_hold_ 4]
   set left [short_lane_inputs $lane_margin]
   utl::info FLW 957 "$mode $corner: $lane_buffers buffers in front of partition inputs, [llength $left] still under $lane_margin ps"
 }
