@@ -18,7 +18,7 @@ laid out both levels from the mended RTL and gave SIGNOFF PASS at both levels (t
 +5.3 ps), with utilization 51.9%. Every project script passed but flat timing, which misses hold at FF by 0.9 ps
 in both modes on one path from the top's `lane_reg_req_q[3]` into `u_lane3`, where sign-off, timing the
 partition by its views, reads at least +5.3 ps. That miss stands in signoff/pending. **The design is not signed
-off on its current RTL.** The top's ECO now keeps 20 ps of hold at FF on the partitions' inputs, read on the views,
+off on its current RTL.** Since commit 013e3d3 the top's ECO keeps 20 ps of hold at FF on the partitions' inputs, read on the views,
 which one trial session on run 043's database showed passing flat timing (+5.3 ps at FF in both modes), but
 `make signoff` has not run with that change. That run, from an empty build folder, is the next step. Until run 043, flat timing read the stock ICG
 models, which leave every register behind a clock gate unclocked in `shift`, so its `shift` figures of earlier
