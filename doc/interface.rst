@@ -665,11 +665,12 @@ may be changed only while the port is disabled or its pixel reset is
 asserted. A change at another time leaves the video output undefined until
 the next pixel reset. A frame that is being shown when they are changed is
 finished with the values it started with, and the new values apply from
-the next frame that starts. ``H_ACTIVE`` and ``V_ACTIVE`` must be 1 or more and at
-most ``H_TOTAL`` and ``V_TOTAL``, and each sync window must end within its
-total. Other values leave the video output undefined. ``UNDERFLOWS`` is
-counted in the pixel domain and crosses to ``core_clk`` by a toggle
-synchronizer, so a count appears a few cycles after the underflow. Only a
+the first frame that starts after they have reached the pixel side.
+``H_ACTIVE`` and ``V_ACTIVE`` must be 1 or more and at most ``H_TOTAL`` and
+``V_TOTAL``, and each sync window must end within its total. Other values
+leave the video output undefined. ``UNDERFLOWS`` is counted in the pixel
+domain and crosses to ``core_clk`` by a toggle synchronizer, so a count
+appears a few cycles after the underflow. Only a
 core reset clears that synchronizer, so a pixel reset leaves the count as
 it is.
 
@@ -851,7 +852,8 @@ credit or valid condition holds.
        entry written before the reset is shown after it.
    * - ``pix_rst_nN``
      - ``vidN_de`` low, ``vidN_data`` zero, the syncs low, and at their
-       inactive level from release. ``fsynN_word`` = ``FSYN_NOMINAL``.
+       inactive level from the fifth pixel clock after release.
+       ``fsynN_word`` = ``FSYN_NOMINAL``.
        ``status_*`` and the link counters are unaffected. After release the
        video starts at the next frame start once ``RB_START`` entries are
        buffered.

@@ -916,8 +916,10 @@ side keeps a copy of the registers and hands it to the pixel side by a
 handshake on ``timing_ready``. A write to a timing register drops
 ``timing_ready``. Once the pixel side has seen it low, the core copy takes
 the new values and ``timing_ready`` rises again. While ``timing_ready`` is
-low at the pixel side, the generator takes no copy and starts no frame. A
-frame that is being shown when the timing is changed is therefore finished
+low at the pixel side, the generator takes no copy, and starts no frame
+from idle or at the end of a blank frame. A frame that follows a frame
+without underflow starts at once and keeps the copy of the frame before it.
+A frame that is being shown when the timing is changed is therefore finished
 with the timing it started with, and the first frame that starts after the
 handover uses the new values. ``timing_ready`` is also low during a pixel
 reset, and after a core reset until the register file has left its reset.
