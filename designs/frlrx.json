@@ -189,7 +189,8 @@
       "+test=faults",
       "+test=latency",
       "+test=video_registers",
-      "+test=link_damage"
+      "+test=link_damage",
+      "+test=frame_start_wait"
     ],
     "timescale": "1ns/1ps"
   },

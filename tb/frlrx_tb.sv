@@ -1000,6 +1000,7 @@ module frlrx_tb;
   bit line_in_frame [PORTS];
   bit previous_line_good [PORTS];
   realtime previous_line_start [PORTS];
+  realtime frame_start_time [PORTS];
   int tolerant [PORTS];
   int video_reset_cycles [PORTS];
   int video_free_cycles [PORTS];
@@ -1154,6 +1155,9 @@ module frlrx_tb;
       previous_line_start[p] = $realtime;
       line_in_frame[p] = 1'b1;
       line_bad[p] = frame_position[p] < 0;
+      if (line_index[p] == 0) begin
+        frame_start_time[p] = $realtime;
+      end
     end
 
     active = line_index[p] < shown[p].v_active && clock_index[p] < shown[p].h_active;
@@ -2851,6 +2855,122 @@ module frlrx_tb;
     join
   endtask
 
+  // frame starts that wait at the pixel FIFO's head in a stopped frame
+
+  localparam real PIX_PERIOD = 3.367;
+  localparam real SB_PERIOD = 3.0 * SB_WORDS;
+
+  // RB_FILL shortly before the stopped frame ends
+  task automatic read_fill_before(input int p, input realtime end_time, output int fill);
+    logic [31:0] value;
+    fill = -1;
+    if (end_time - 80.0 < $realtime + 20.0) begin
+      return;
+    end
+    #(end_time - 80.0 - $realtime);
+    axi_read(port_reg(p, RB_FILL), value);
+    fill = int'(value);
+  endtask
+
+  // The port leaves a pixel reset with a V_TOTAL that ends its first frame the given time after the new
+  // data's first frame start reaches the head, is disabled at line 1 of that frame and is enabled 180 ns
+  // later with the case's timing. The frame starts of both reach the head equally long after their
+  // markers, so the wait is the stopped frame's length less a super-block. The frame that waited may be
+  // lost, and the next one must be shown whole.
+  task automatic stop_and_wait(input int p, input realtime wait_time);
+    timing_t standard = programmed[p];
+    timing_t stopped = programmed[p];
+    realtime line_time = standard.h_total * PIX_PERIOD;
+    realtime limit;
+    realtime disable_time;
+    realtime end_time;
+    logic [31:0] packet_errors;
+    logic [31:0] value;
+    int q;
+    int fill;
+
+    // the reset ends long before the next frame start leaves the lanes
+    stopped.v_total = int'((wait_time + SB_PERIOD) / line_time);
+    q = port_fed_position(p) + 1;
+    wait_word(p, q, 0);
+    #0.71;
+    pix_rst_n[p] = 1'b0;
+    if (stopped.v_total != standard.v_total) begin
+      axi_write(port_reg(p, V_TOTAL), 32'(stopped.v_total));
+    end
+    programmed[p] = stopped;
+    repeat (4) @(negedge pix_clk[p]);
+    pix_rst_n[p] = 1'b1;
+    axi_read(port_reg(p, PACKET_ERRORS), packet_errors);
+
+    limit = $realtime + 6000.0;
+    while (!(video_state[p] == FRAME && line_index[p] == 1 && clock_index[p] >= 4) && $realtime < limit) begin
+      @(negedge pix_clk[p]);
+    end
+    if (video_state[p] != FRAME || frame_position[p] != q || shown[p].v_total != stopped.v_total) begin
+      fail($sformatf("port %0d showed no frame of position %0d with %0d lines after its pixel reset", p, q,
+                     stopped.v_total));
+      return;
+    end
+    end_time = frame_start_time[p] + stopped.v_total * line_time;
+
+    disable_time = $realtime;
+    expect_port(p, ANY);
+    port_enable[p] = 1'b0;
+    write_control();
+    if (stopped.v_total != standard.v_total) begin
+      axi_write(port_reg(p, V_TOTAL), 32'(standard.v_total));
+    end
+    programmed[p] = standard;
+    if ($realtime < disable_time + 180.0) begin
+      #(disable_time + 180.0 - $realtime);
+    end
+    port_enable[p] = 1'b1;
+    write_control();
+    wait_start(p, q + 1, q + 1, "180 ns after a stop at line 1");
+
+    read_fill_before(p, end_time, fill);
+    wait_frame_good(p, q + 2, $realtime + 12000.0);
+    axi_read(port_reg(p, PACKET_ERRORS), value);
+    if (value > packet_errors + 1) begin
+      fail($sformatf("port %0d PACKET_ERRORS grew from %0d to %0d with a wait of %0.0f ns", p, packet_errors,
+                     value, wait_time));
+    end
+    $display("%t port %0d: stopped frame of %0d lines, wait %0.0f ns, RB_FILL %0d shortly before its end, %s",
+             $realtime, p, stopped.v_total, wait_time, fill,
+             $sformatf("position %0d %s, PACKET_ERRORS +%0d", q + 1, good_position[p][q + 1] ? "shown" : "lost",
+                       value - packet_errors));
+  endtask
+
+  task automatic wait_sweep(input int p, input realtime step);
+    wait_frame_good(p, start_position(p), $realtime + 8000.0);
+    tolerant[p] = 1;
+    for (int i = p; i < 12; i += 2) begin
+      stop_and_wait(p, i * step);
+    end
+  endtask
+
+  // Twelve waits from 0 to 1.5 times the time that 512 - RB_START entries take at the source's mean rate
+  // (1,671 ns), alternating between the ports.
+  task automatic run_frame_start_wait();
+    realtime step;
+    rb_start = 256;
+    step = 1.5 * (RB_ENTRIES - rb_start) * SB_PERIOD / entries_per_frame / 11.0;
+    port_enable = 2'b11;
+    bring_up(port_enable);
+    fork
+      wait_start(0, 0, 0, "first start");
+      wait_start(1, 0, 0, "first start");
+    join
+    fork
+      wait_sweep(0, step);
+      wait_sweep(1, step);
+    join
+    for (int p = 0; p < PORTS; p++) begin
+      check_port_registers(p, 0, 0, 0, 0, 0, 1'b0);
+    end
+  endtask
+
   // lane 7 repeats one character in mid-traffic and keeps valid headers at the wrong half of the word
   task automatic half_word_slip();
     realtime limit;
@@ -3005,6 +3125,7 @@ module frlrx_tb;
       line_in_frame[p] = 1'b0;
       previous_line_good[p] = 1'b0;
       previous_line_start[p] = 0;
+      frame_start_time[p] = 0;
       tolerant[p] = 0;
       video_reset_cycles[p] = 0;
       video_free_cycles[p] = 0;
@@ -3092,6 +3213,9 @@ module frlrx_tb;
       "link_damage": begin
         case_name = "workload";
       end
+      "frame_start_wait": begin
+        case_name = "sweep";
+      end
       "latency": begin
         case_name = "latency";
         for (int n = 0; n < LANES; n++) begin
@@ -3125,6 +3249,7 @@ module frlrx_tb;
       "latency": run_latency();
       "video_registers": run_video_registers();
       "link_damage": run_link_damage();
+      "frame_start_wait": run_frame_start_wait();
       default: ;
     endcase
 
