@@ -804,9 +804,9 @@ Where requests meet
      - The video underflows at the next active clock (line 0, clock 0 of the
        next frame after vertical blanking), is counted in ``UNDERFLOWS`` and
        finished in blanking. The new data's first frame start is kept and
-       shown after that frame, unless the rate buffer fills while it waits.
-       The port then realigns, and the video starts at the next frame
-       start.
+       shown after that frame if the fill is then within 16 entries of
+       ``RB_START``. Otherwise the port realigns, that frame is lost, and
+       the video starts at the next frame start.
    * - Two consecutive rejected slots and two consecutive misses of one
        lane on the same slot
      - One restart, counted once in ``RESTARTS``.

@@ -812,15 +812,22 @@ the cycle's read, so a read in the same cycle does not make room for that
 write. The write is dropped and counted in ``PACKET_ERRORS``, since a packet
 is lost.
 
-An overflow while the timing generator keeps a frame-start entry at the
-pixel FIFO's head outside a shown frame (timing generator and underflow)
-also realigns the port. The buffer drops its contents and starts again as
-described below for a start of the port, and for eight core cycles the pixel
-side sees the port as not running, so the generator drains the pixel FIFO
-of the entries written before the overflow. The video starts again at the
-next frame start, as after a start from idle. The generator's wait reaches
-``core_clk`` through a ``sync_bit`` (``u_start_held_sync``), a level
-crossing that is set long before the buffer can fill.
+A frame-start entry that waits at the pixel FIFO's head outside a shown
+frame realigns the port when the buffer overflows while it waits. After a
+stop, or after a frame whose line 0, clock 0 found no frame start, it also
+realigns the port once the fill exceeds ``RB_START`` by more than 16
+entries (timing generator and underflow). The buffer drops its contents and
+starts again as described below for a start of the port. The pixel side
+sees the port as not running until it has drained the pixel FIFO of the
+waiting entry and those behind it, and for eight core cycles after. The
+video starts again at the next frame start, as after a start from idle.
+
+The generator's wait reaches ``core_clk`` through ``u_start_held_sync`` and
+``u_start_late_sync``, and the comparison of the fill with ``RB_START`` plus
+16 reaches ``pix_clk`` through ``u_fill_late_sync``. All three are level
+crossings. The comparison is held through a realignment until the pixel
+side has drained, so the waiting entry cannot start a frame as the fill
+drops.
 
 The buffer is held empty while the port is not running and while the port's
 pixel reset is asserted (as seen in ``core_clk``). When neither holds, it
@@ -894,14 +901,29 @@ that has had no underflow.
 A frame-start entry can reach the head long before the end of a blank
 frame, for example when the port runs again in a stopped frame, or when the
 source's frames are longer than the programmed timing. While it waits the
-rate buffer fills, and if the buffer overflows, the waiting entry is drained
-with the FIFO and that frame is lost (rate buffer). The generator is then
-idle, or goes idle at the end of the blank frame, and starts with the next
-frame start as after reset. A frame start that waits at the head in the
-blanking of a shown frame, or while the generator is idle, is not drained,
-and an overflow then drops writes only. An idle generator starts a frame as
-soon as ``timing_ready`` is high, and the handover takes a few pixel clocks,
-far less than the buffer needs to fill.
+rate buffer fills, and a frame started from it would start every later
+frame late by the wait. After an underflow in a frame that runs in step
+with the source, the entries dropped from the broken frame make up for the
+wait, and the frame start is shown at the end of the blank frame. After a
+stop, or after a frame whose line 0, clock 0 found no frame start, the
+frames are out of step with the source. The waiting frame start is then
+shown only if the fill lies within 16 entries of ``RB_START`` at the end of
+the blank frame, which is the spread of fills at a start from idle. Once
+the fill passes that margin, the port realigns (rate buffer), the waiting
+entry is drained with the FIFO and that frame is lost. The generator goes
+idle at the end of the blank frame and starts with the next frame start as
+after reset. An idle generator likewise starts no frame from a frame start
+whose fill has passed the margin. A lag of up to 16 entries can therefore
+remain after a wait, so ``RB_START`` must leave room for 16 entries above
+the largest fill that a frame reaches. The margin is taken from
+``RB_START``, so ``FSYN_TARGET`` should lie within it, or the frequency
+steering moves the fill at which frames start out of the margin and every
+such wait loses its frame.
+
+A frame start that waits at the head in the blanking of a shown frame is not
+drained, and an overflow then drops writes only. An idle generator starts a
+frame as soon as ``timing_ready`` is high, and the handover takes a few
+pixel clocks, far less than the buffer needs to fill.
 
 While the port is not running, and until the drain that follows is over, the
 generator drops every entry, frame starts included, and starts no frame. A

@@ -101,6 +101,12 @@ to = ["u_port*.u_start_held_sync.meta_q"]
 reason = "level set while the timing generator keeps a frame start waiting outside a shown frame, which lets a rate-buffer overflow realign the port"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["*"]
+to = ["u_port*.u_start_late_sync.meta_q", "u_port*.u_fill_late_sync.meta_q"]
+reason = "realignment of a late frame start: the rate buffer's fill past RB_START and its margin to the pixel side, and the generator's request back to the core side, both levels held until the pixel side has drained"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_port*.u_pixel_fifo.g_entry[*].entry_q"]
 to = ["u_port*.u_pixel_fifo.read_entry"]

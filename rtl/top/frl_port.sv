@@ -69,6 +69,10 @@ module frl_port (
   logic         overflow;
   logic         start_held;
   logic         start_held_core;
+  logic         start_late;
+  logic         start_late_core;
+  logic         fill_late_q;
+  logic         fill_late_pix;
   logic         realign;
   logic [2:0]   discard_count_q;
   logic         video_running_q;
@@ -171,7 +175,7 @@ module frl_port (
     .rst         (core_rst),
     .scan_en     (scan_en),
     .flush       (buffer_flush_q),
-    .realign     (start_held_core),
+    .realign     (realign),
     .start_fill  (rb_start),
     .entry_valid (entry_valid),
     .entry       (entry),
@@ -236,9 +240,10 @@ module frl_port (
   );
 
   // realignment
-  // After an overflow that restarts the rate buffer, the pixel side sees the port stopped for eight
-  // cycles, as long as a RESTART's quiet time, so that it drains the frame start it was keeping and the
-  // entries behind it.
+  // A realignment restarts the rate buffer, and the pixel side sees the port stopped for eight cycles,
+  // as long as a RESTART's quiet time, so that it drains the frame start it was keeping and the entries
+  // behind it. The request stays high until the pixel side has drained, which restarts the buffer a few
+  // more times while it seeks.
   sync_bit #(.WIDTH(1)) u_start_held_sync (
     .clk (core_clk),
     .rst (core_rst),
@@ -246,7 +251,32 @@ module frl_port (
     .q   (start_held_core)
   );
 
-  assign realign = overflow && start_held_core;
+  sync_bit #(.WIDTH(1)) u_start_late_sync (
+    .clk (core_clk),
+    .rst (core_rst),
+    .d   (start_late),
+    .q   (start_late_core)
+  );
+
+  assign realign = start_late_core || (overflow && start_held_core);
+
+  // A frame start is shown after a wait only while the fill lies within 16 entries of RB_START, the
+  // spread of fills at a start from idle. The level holds through a realignment until the pixel side
+  // has drained, so that the waiting entry cannot start a frame as the fill drops.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      fill_late_q <= 1'b0;
+    end else if (!realign && discard_count_q == 3'd0) begin
+      fill_late_q <= {7'd0, fill} > {1'b0, rb_start} + 17'd16;
+    end
+  end
+
+  sync_bit #(.WIDTH(1)) u_fill_late_sync (
+    .clk (pix_clk),
+    .rst (pix_rst),
+    .d   (fill_late_q),
+    .q   (fill_late_pix)
+  );
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -288,6 +318,7 @@ module frl_port (
     .v_sync_width  (timing_q[17:2]),
     .sync_polarity (timing_q[1:0]),
     .timing_ready  (timing_ready_pix),
+    .fill_late     (fill_late_pix),
     .running       (running_pix),
     .head_valid    (head_valid),
     .head          (head),
@@ -298,7 +329,8 @@ module frl_port (
     .vid_vsync     (vid_vsync),
     .underflow     (underflow),
     .frame_active  (frame_active),
-    .start_held    (start_held)
+    .start_held    (start_held),
+    .start_late    (start_late)
   );
 
   // a pixel reset alone leaves the toggle alone, because only a core reset clears its copy

@@ -62,10 +62,8 @@ module rate_buffer (
 
   assign overflow = !flush && entry_valid && full;
 
-  // While the timing generator keeps a frame start waiting, a write that finds the buffer full drops the
-  // contents, and the buffer seeks the next frame start as after a flush. The waiting frame would otherwise
-  // hold back the frames behind it, and the video would never realign with the link.
-  assign restart = flush || (overflow && realign);
+  // a realignment drops the contents and seeks the next frame start as after a flush
+  assign restart = flush || realign;
 
   assign fill_up = fill + 10'd1;
   assign fill_down = fill - 10'd1;

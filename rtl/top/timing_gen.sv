@@ -12,6 +12,7 @@ module timing_gen (
   input  logic [15:0]  v_sync_width,
   input  logic [1:0]   sync_polarity,
   input  logic         timing_ready,
+  input  logic         fill_late,
   input  logic         running,
   input  logic         head_valid,
   input  logic [121:0] head,
@@ -22,7 +23,8 @@ module timing_gen (
   output logic         vid_vsync,
   output logic         underflow,
   output logic         frame_active,
-  output logic         start_held
+  output logic         start_held,
+  output logic         start_late
 );
 
   typedef enum logic [1:0] {
@@ -44,6 +46,9 @@ module timing_gen (
   logic        drain_q;
   logic        draining;
   logic        stopped_q;
+  logic        resync_q;
+  logic        holding;
+  logic        late;
   logic        frame_ready;
   logic        show;
   logic        h_window;
@@ -117,7 +122,7 @@ module timing_gen (
   end
 
   assign show = active_clock && !head_missing;
-  assign frame_ready = timing_ready && !draining && head_valid && head[121];
+  assign frame_ready = timing_ready && !draining && head_valid && head[121] && !late;
 
   // a stop breaks the frame even if the port runs again before the next active clock, because the entries
   // that follow are new data, and the frame underflows at that clock
@@ -186,12 +191,32 @@ module timing_gen (
   assign h_window = counting && h_q >= h_sync_start_q && {1'b0, h_q} < h_sync_end;
   assign v_window = counting && v_q >= v_sync_start_q && {1'b0, v_q} < v_sync_end;
 
+  // A stop, or a frame whose line 0, clock 0 finds no frame start, leaves the frames out of step with
+  // the source. A frame start that then waits for the end of the blank frame starts every later frame
+  // late by its wait, and the rate buffer keeps the lag until it overflows in a shown frame.
+  always_ff @(posedge clk) begin
+    if (rst || state_q == IDLE) begin
+      resync_q <= 1'b0;
+    end else if (draining || (active_clock && head_missing && h_q == 16'd0 && v_q == 16'd0)) begin
+      resync_q <= 1'b1;
+    end
+  end
+
   // frame start kept at the head outside a shown frame
+  assign holding = head_valid && head[121] && !draining && (state_q == BLANK || stopped_q);
+
+  // Such a frame start is not shown once the fill has passed its margin, and the port realigns. The
+  // same holds at a start from idle.
+  assign late = fill_late && head_valid && head[121] && !draining &&
+                (state_q == IDLE || (holding && resync_q));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       start_held <= 1'b0;
+      start_late <= 1'b0;
     end else begin
-      start_held <= head_valid && head[121] && !draining && (state_q == BLANK || stopped_q);
+      start_held <= holding;
+      start_late <= late;
     end
   end
 

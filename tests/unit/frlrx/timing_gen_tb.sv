@@ -37,6 +37,7 @@ module timing_gen_tb;
     .v_sync_width  (16'(V_SYNC_WIDTH)),
     .sync_polarity (sync_polarity),
     .timing_ready  (1'b1),
+    .fill_late     (1'b0),
     .running       (running),
     .head_valid    (head_valid),
     .head          (head),
@@ -47,7 +48,8 @@ module timing_gen_tb;
     .vid_vsync     (vid_vsync),
     .underflow     (underflow),
     .frame_active  (frame_active),
-    .start_held    ()
+    .start_held    (),
+    .start_late    ()
   );
 
   always #1.6835 clk = !clk;
