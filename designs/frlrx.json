@@ -181,7 +181,7 @@
       "+test=workload",
       "+test=errors",
       "+test=reset_core",
-      "+test=reset_rx_pix",
+      "+test=reset_rx_pix +frame_start_wait",
       "+test=registers",
       "+test=offsets_low",
       "+test=offsets_high",
@@ -189,8 +189,7 @@
       "+test=faults",
       "+test=latency",
       "+test=video_registers",
-      "+test=link_damage",
-      "+test=frame_start_wait"
+      "+test=link_damage"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1870,6 +1870,10 @@ module frlrx_tb;
     realtime limit;
     int q;
     int underflows_before;
+    bit waits = $test$plusargs("frame_start_wait");
+    if (waits) begin
+      rb_start = 256;
+    end
     bring_up(2'b11);
     fork
       wait_start(0, 0, 0, "first start");
@@ -1917,6 +1921,10 @@ module frlrx_tb;
     check_port_registers(1, 0, 0, 0, 0, 0, 1'b1);
     for (int n = 0; n < LANES; n++) begin
       check_lane_registers(n, lane_offset[n], 1'b1, 0, n == 2 ? 1 : 0, 1'b1);
+    end
+
+    if (waits) begin
+      frame_start_waits();
     end
   endtask
 
@@ -2951,24 +2959,17 @@ module frlrx_tb;
   endtask
 
   // Twelve waits from 0 to 1.5 times the time that 512 - RB_START entries take at the source's mean rate
-  // (1,671 ns), alternating between the ports.
-  task automatic run_frame_start_wait();
+  // (1,671 ns), alternating between the ports. They follow the reset_rx_pix run, whose restarts of port 0
+  // the final counts include.
+  task automatic frame_start_waits();
     realtime step;
-    rb_start = 256;
     step = 1.5 * (RB_ENTRIES - rb_start) * SB_PERIOD / entries_per_frame / 11.0;
-    port_enable = 2'b11;
-    bring_up(port_enable);
-    fork
-      wait_start(0, 0, 0, "first start");
-      wait_start(1, 0, 0, "first start");
-    join
     fork
       wait_sweep(0, step);
       wait_sweep(1, step);
     join
-    for (int p = 0; p < PORTS; p++) begin
-      check_port_registers(p, 0, 0, 0, 0, 0, 1'b0);
-    end
+    check_port_registers(0, 1, 2, 0, 0, 0, 1'b0);
+    check_port_registers(1, 0, 0, 0, 0, 0, 1'b0);
   endtask
 
   // lane 7 repeats one character in mid-traffic and keeps valid headers at the wrong half of the word
@@ -3213,9 +3214,6 @@ module frlrx_tb;
       "link_damage": begin
         case_name = "workload";
       end
-      "frame_start_wait": begin
-        case_name = "sweep";
-      end
       "latency": begin
         case_name = "latency";
         for (int n = 0; n < LANES; n++) begin
@@ -3249,7 +3247,6 @@ module frlrx_tb;
       "latency": run_latency();
       "video_registers": run_video_registers();
       "link_damage": run_link_damage();
-      "frame_start_wait": run_frame_start_wait();
       default: ;
     endcase
 

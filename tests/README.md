@@ -48,7 +48,7 @@ Each run is selected with `+test=NAME`, and `+period_ns` sets the core clock per
 | workload | workload | all lanes at +266 ppm with skew, first marker SR (the port must start on the SSB), an SR bit error on lane 2 and an SSB bit error on lane 5, and the three figures |
 | errors | errors | 1 and 2 symbol errors in data and parity, 3 and 4 errors near the start of code words and the syndromes (0,1,1,1) and (1,0,0,0), with the pixels of flagged blocks as received, exact RS and packet counters, the underflow at each line whose LINE packet was lost, and the next frame shown whole after each |
 | reset_core | sweep | core reset in mid-traffic, outputs during reset, an AXI request in the first cycle after release, reset values, recovery, then capture mode and recovery after a second core reset |
-| reset_rx_pix | sweep | rx reset of lane 2, then pixel reset of port 1, each alone in mid-traffic |
+| reset_rx_pix | sweep | rx reset of lane 2, then pixel reset of port 1, each alone in mid-traffic. With `+frame_start_wait`, as the top's sign-off runs it, `RB_START` is 256 and twelve waits follow, of the new data's first frame start at the pixel FIFO's head before a stopped frame ends, from 0 to 1,671 ns in equal steps (1.5 times the time that 256 entries take at the source's mean rate of 704 entries a super-block), six on each port. For each wait the port leaves a pixel reset with a `V_TOTAL` of 35 to 54 lines, is disabled at line 1 of its first frame and is enabled 180 ns later with the case's timing. The frame that waited may be lost, but the frame after it must be shown whole, every pixel shown with DE high must match, and `PACKET_ERRORS` may grow by one at most in each wait |
 | registers | sweep | reset values, byte strobes, field widths, read-only and unmapped addresses, unmapped lane offsets 0x24 to 0xFC on lanes 0 and 6, lane registers, write and read in one cycle, counters cleared by a write (`LATENCY_MAX` cleared between two blocks must read 0), a disable |
 | offsets_low | sweep | bit offsets 0 to 35 on every lane, first half of the trials, with lanes 3 and 7 held in rx reset until their first LTP word |
 | offsets_high | sweep | second half of the offset trials |
@@ -57,7 +57,6 @@ Each run is selected with `+test=NAME`, and `+period_ns` sets the core clock per
 | latency | latency | the correction latency of every block on every lane, with corrected code words back to back in all four interleaves, code words with four errors at their end, and a restart of both ports (lanes 1 and 6 each miss two marker slots in a row) whose first block has a correction in every code word |
 | video_registers | sweep | port 1 disabled and enabled again in mid-frame (one underflow), then pixel resets of 15 ns and 300 ns after one underflow and of 15 ns after two, after each of which `UNDERFLOWS` must still equal the underflows shown on the video outputs. Meanwhile port 0 starts on 36 clocks a line, is disabled at line 1 and given 26 clocks and 40 lines, and is then disabled at line 10 and given the case's timing, each time while its stopped frame is beyond the new total. The stopped frame must end in blanking with its own timing, and a frame of the new timing must be shown within 8 us of the enable. Port 0 then restarts with `RB_START` 500 and `FSYN_TARGET` 512, its lanes stop after the first block (a still fill), and `FSYN_GAIN` 0x0014F16F and then 0x000EDA2D are written 31 core cycles after a sample. That update must follow the PI law with the old gains and the next one with the new gains. Port 1 then leaves a pixel reset with 57 lines a frame, is disabled at line 1 of its first frame and is enabled 180 ns later with 35 lines, so the new data's first frame start reaches the pixel FIFO about 2 us before the stopped frame ends. Frames whose marker slot comes before that end may be lost. The first frame after it and the two that follow must be shown whole, with pixels matching throughout, `UNDERFLOWS` equal to the underflows shown and `PACKET_ERRORS` unchanged over the last two |
 | link_damage | workload | one bit wrong on lanes 0 and 2 in the SSB slot of position 3, which is rejected. Port 0 must not restart and must show frames 1 to 5 as sent, with one marker miss and exact packet counters. Once port 1 has shown frame 5 and its counters are read, lane 7 sends one character twice in the super-block before an SSB, so its words arrive half a word late with valid headers. Port 1 must show a good frame within 20 us with lane 7 running, after at most three restarts and none in the two frames that follow, and port 0 must not restart |
-| frame_start_wait | sweep | `RB_START` 256. Twelve waits of the new data's first frame start at the pixel FIFO's head before a stopped frame ends, from 0 to 1,671 ns in equal steps (1.5 times the time that 256 entries take at the source's mean rate of 704 entries a super-block), six on each port. For each wait the port leaves a pixel reset with a `V_TOTAL` of 35 to 54 lines, is disabled at line 1 of its first frame and is enabled 180 ns later with the case's timing. The frame that waited may be lost, but the frame after it must be shown whole, every pixel shown with DE high must match, and `PACKET_ERRORS` may grow by one at most in each wait |
 
 Some checks rest on stimulus that the bench applies itself:
 
@@ -72,7 +71,7 @@ In video_registers the bench takes the AXI4-Lite port shortly before each timed 
 (the disable in mid-frame, the timing registers and the second `FSYN_GAIN` write) and holds it until
 that write ends, so that an access for port 1 cannot delay it.
 
-In frame_start_wait the frame starts of the stopped frame and of the new
+In the waits of reset_rx_pix the frame starts of the stopped frame and of the new
 data's first frame reach the head equally long after their markers, since
 both follow a start of the rate buffer with `RB_START` entries. The stopped frame is the first
 after a pixel reset, so the wait is its length less one super-block
