@@ -13,6 +13,7 @@ module timing_gen_tb;
   logic         rst = 1'b1;
   logic [1:0]   sync_polarity = 2'b11;
   logic         running = 1'b1;
+  logic         fill_late = 1'b0;
   logic         head_valid = 1'b0;
   logic [121:0] head = '0;
   logic         pop;
@@ -22,6 +23,8 @@ module timing_gen_tb;
   logic         vid_vsync;
   logic         underflow;
   logic         frame_active;
+  logic         start_held;
+  logic         start_late;
 
   timing_gen dut (
     .clk           (clk),
@@ -37,7 +40,7 @@ module timing_gen_tb;
     .v_sync_width  (16'(V_SYNC_WIDTH)),
     .sync_polarity (sync_polarity),
     .timing_ready  (1'b1),
-    .fill_late     (1'b0),
+    .fill_late     (fill_late),
     .running       (running),
     .head_valid    (head_valid),
     .head          (head),
@@ -48,8 +51,8 @@ module timing_gen_tb;
     .vid_vsync     (vid_vsync),
     .underflow     (underflow),
     .frame_active  (frame_active),
-    .start_held    (),
-    .start_late    ()
+    .start_held    (start_held),
+    .start_late    (start_late)
   );
 
   always #1.6835 clk = !clk;
@@ -90,16 +93,20 @@ module timing_gen_tb;
   ref_state_t   ref_state = REF_IDLE;
   bit           ref_stopped = 1'b0;
   bit           ref_drain = 1'b0;
+  bit           ref_resync = 1'b0;
   int           position = 0;
   bit           expect_de = 1'b0;
   bit           expect_hsync = 1'b0;
   bit           expect_vsync = 1'b0;
   bit           expect_underflow = 1'b0;
   logic [119:0] expect_data = '0;
+  bit           expect_held = 1'b0;
+  bit           expect_late = 1'b0;
   int           errors = 0;
   int           underflows = 0;
   int           shown = 0;
   int           frames = 0;
+  int           late_clocks = 0;
   int           stale_below = 0;
   logic [1:0]   ref_polarity = 2'b11;
 
@@ -112,12 +119,18 @@ module timing_gen_tb;
     bit  draining;
     bit  hwindow;
     bit  vwindow;
+    bit  holding;
+    bit  late;
+    bit  frame_ready;
 
     popped <= pop;
     if (rst) begin
       ref_state <= REF_IDLE;
       ref_stopped <= 1'b0;
       ref_drain <= 1'b0;
+      ref_resync <= 1'b0;
+      expect_held <= 1'b0;
+      expect_late <= 1'b0;
       expect_de <= 1'b0;
       expect_hsync <= 1'b0;
       expect_vsync <= 1'b0;
@@ -132,8 +145,14 @@ module timing_gen_tb;
                  vid_data[31:0], expect_data[31:0]);
         errors++;
       end
+      if (start_held !== expect_held || start_late !== expect_late) begin
+        $display("ERROR: at %0t start_held %b/%b start_late %b/%b", $time, start_held, expect_held, start_late,
+                 expect_late);
+        errors++;
+      end
       shown <= shown + (vid_de ? 1 : 0);
       underflows <= underflows + (underflow ? 1 : 0);
+      late_clocks <= late_clocks + (start_late ? 1 : 0);
 
       h = position % H_TOTAL;
       v = position / H_TOTAL;
@@ -162,6 +181,15 @@ module timing_gen_tb;
       expect_de <= active && good_head;
       expect_data <= active && good_head ? head[119:0] : '0;
       expect_underflow <= active && !good_head;
+
+      // frame start kept outside a shown frame, and not started once the fill is late
+      holding = head_valid && head[121] && !draining && (ref_state == REF_BLANK || ref_stopped);
+      late = fill_late && head_valid && head[121] && !draining &&
+             (ref_state == REF_IDLE || (holding && ref_resync));
+      frame_ready = !draining && head_valid && head[121] && !late;
+      expect_held <= holding;
+      expect_late <= late;
+
       if (vid_de && vid_data[31:0] < 32'(stale_below)) begin
         $display("ERROR: at %0t entry %0d shown after the port stopped", $time, vid_data[31:0]);
         errors++;
@@ -178,9 +206,16 @@ module timing_gen_tb;
         ref_stopped <= 1'b1;
       end
 
+      // out of step with the source after a stop or a missing frame start at line 0, clock 0
+      if (ref_state == REF_IDLE) begin
+        ref_resync <= 1'b0;
+      end else if (draining || (active && !good_head && position == 0)) begin
+        ref_resync <= 1'b1;
+      end
+
       if (ref_state == REF_IDLE) begin
         position <= 0;
-        if (!draining && head_valid && head[121]) begin
+        if (frame_ready) begin
           ref_state <= REF_ACTIVE;
         end
       end else begin
@@ -189,7 +224,7 @@ module timing_gen_tb;
           ref_state <= REF_BLANK;
         end else if (position == H_TOTAL * V_TOTAL - 1) begin
           if (ref_state == REF_BLANK) begin
-            ref_state <= !draining && head_valid && head[121] ? REF_ACTIVE : REF_IDLE;
+            ref_state <= frame_ready ? REF_ACTIVE : REF_IDLE;
           end else begin
             frames <= frames + 1;
           end
@@ -214,6 +249,89 @@ module timing_gen_tb;
                shown_count, underflow_count);
       errors++;
     end
+  endtask
+
+  task automatic wait_idle();
+    while (ref_state != REF_IDLE) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // A frame start waits at the head through a blank frame, and fill_late is set to fill once it waits.
+  // Only a blank frame out of step with the source drops it on a late fill.
+  task automatic blank_wait(bit fill, bit out_of_step, string text);
+    int  limit;
+    int  shown_before;
+    int  late_before;
+    int  idle_outputs;
+    bit  dropped;
+
+    dropped = fill && out_of_step;
+    limit = H_TOTAL * V_TOTAL;
+    while (!start_held && limit > 0) begin
+      @(negedge clk);
+      limit--;
+    end
+    if (!start_held || start_late) begin
+      $display("ERROR: %s: start_held %b start_late %b while the frame start waits", text, start_held, start_late);
+      errors++;
+    end
+
+    // start_late is registered
+    late_before = late_clocks;
+    fill_late = fill;
+    @(negedge clk);
+    if (start_late !== dropped) begin
+      $display("ERROR: %s: start_late %b a clock after fill_late went to %b", text, start_late, fill);
+      errors++;
+    end
+
+    // end of the blank frame
+    while (ref_state != REF_BLANK || position != H_TOTAL * V_TOTAL - 1) begin
+      @(negedge clk);
+    end
+    if (!start_held) begin
+      $display("ERROR: %s: start_held low at the end of the blank frame", text);
+      errors++;
+    end
+    shown_before = shown;
+    idle_outputs = 0;
+    repeat (H_TOTAL * V_TOTAL) begin
+      @(negedge clk);
+      idle_outputs += vid_de || vid_hsync ? 1 : 0;
+    end
+
+    if (dropped) begin
+      if (shown != shown_before || idle_outputs != 0 || frame_active || fifo.size() != H_ACTIVE * V_ACTIVE ||
+          !start_late) begin
+        $display("ERROR: %s: %0d active clocks, %0d of DE or HSYNC, locked %b, %0d entries, start_late %b after it",
+                 text, shown - shown_before, idle_outputs, frame_active, fifo.size(), start_late);
+        errors++;
+      end
+
+      // realignment: the drain drops the waiting frame, and fill_late falls after it
+      running = 1'b0;
+      stale_below = serial;
+      repeat (2) @(negedge clk);
+      running = 1'b1;
+      while (fifo.size() != 0) begin
+        @(negedge clk);
+      end
+      fill_late = 1'b0;
+      repeat (H_TOTAL * V_TOTAL) @(negedge clk);
+      if (shown != shown_before || start_late) begin
+        $display("ERROR: %s: %0d active clocks and start_late %b after the realignment", text,
+                 shown - shown_before, start_late);
+        errors++;
+      end
+    end else if (shown != shown_before + H_ACTIVE * V_ACTIVE || late_clocks != late_before) begin
+      $display("ERROR: %s: %0d active clocks and start_late high for %0d clocks, expected %0d and none", text,
+               shown - shown_before, late_clocks - late_before, H_ACTIVE * V_ACTIVE);
+      errors++;
+    end
+
+    fill_late = 1'b0;
+    wait_idle();
   endtask
 
   initial begin
@@ -347,6 +465,62 @@ module timing_gen_tb;
     push_frame(-1, V_ACTIVE);
     wait_frames(2);
     expect_counts(shown_before + H_ACTIVE * V_ACTIVE, underflows_before + 1, "start after a short stop");
+
+    // source frame one line longer: line 0, clock 0 of the next frame finds its line 4
+    wait_idle();
+    for (int fill = 1; fill >= 0; fill--) begin
+      underflows_before = underflows;
+      push_frame(-1, V_ACTIVE + 1);
+      push_frame(-1, V_ACTIVE);
+      wait_position(H_TOTAL * V_TOTAL - 1);
+      repeat (4) @(negedge clk);
+      if (underflows != underflows_before + 1) begin
+        $display("ERROR: %0d underflows at line 0, clock 0 after a longer source frame",
+                 underflows - underflows_before);
+        errors++;
+      end
+      blank_wait(fill, 1'b1, "frame start after a longer source frame");
+    end
+
+    // stop in an active line, with the new data's frame start waiting in the blank frame
+    for (int fill = 1; fill >= 0; fill--) begin
+      push_frame(-1, V_ACTIVE);
+      wait_position(H_TOTAL + 3);
+      running = 1'b0;
+      @(negedge clk);
+      stale_below = serial;
+      @(negedge clk);
+      running = 1'b1;
+      while (fifo.size() != 0) begin
+        @(negedge clk);
+      end
+      repeat (2) @(negedge clk);
+      push_frame(-1, V_ACTIVE);
+      blank_wait(fill, 1'b1, "frame start after a stop");
+    end
+
+    // an underflow in line 1 leaves the frames in step
+    push_frame(1, V_ACTIVE);
+    push_frame(-1, V_ACTIVE);
+    blank_wait(1'b1, 1'b0, "frame start after an underflow in line 1");
+
+    // idle with a late fill
+    shown_before = shown;
+    fill_late = 1'b1;
+    push_frame(-1, V_ACTIVE);
+    wait_frames(1);
+    if (shown != shown_before || frame_active || fifo.size() != H_ACTIVE * V_ACTIVE || !start_late) begin
+      $display("ERROR: idle with fill_late high: %0d active clocks, locked %b, %0d entries left, start_late %b",
+               shown - shown_before, frame_active, fifo.size(), start_late);
+      errors++;
+    end
+    fill_late = 1'b0;
+    wait_frames(1);
+    if (shown != shown_before + H_ACTIVE * V_ACTIVE || start_late) begin
+      $display("ERROR: idle after fill_late fell: %0d active clocks, start_late %b", shown - shown_before, start_late);
+      errors++;
+    end
+    wait_idle();
 
     // low-active syncs, then a reset in mid-frame
     sync_polarity = 2'b00;
