@@ -6,7 +6,7 @@ The architecture was reviewed twice before design work, and once more after
 the first full pass to GDS. Each finding was shown with a failing case, and
 the specification carries every fix. The first review gave DR1 to DR11, the
 second R2-1 to R2-5, and the review of the changes after the first full pass
-DR12 to DR15. Rows I-1 to I-23 are faults found later by synthesis, the
+DR12 to DR15. Rows I-1 to I-24 are faults found later by synthesis, the
 floorplan, the flow, the testbench and sign-off, kept in the same form.
 
 A status of "passes" for a testbench run means that the run passes on RTL at
@@ -566,6 +566,20 @@ Findings
      - fails on run 043 (-0.9 ps). A trial session on run 043's database
        put 3 buffers in front of ``reg_req``, after which flat timing reads
        +5.3 ps at FF in both modes. Not run yet on a whole run
+   * - I-24
+     - A frame start that waited in a blank frame after a stop, short of
+       filling the rate buffer, started every later frame late by its wait.
+       The buffer kept the lag and overflowed inside a shown frame, where a
+       write is only dropped, so the frame showed wrong pixels with DE high.
+     - high
+     - After a stop, or a frame whose line 0, clock 0 found no frame start,
+       a waiting frame start is shown only while the fill lies within 16
+       entries of ``RB_START``. Past that the port realigns and the frame
+       that waited is lost.
+     - ``reset_rx_pix`` with ``+frame_start_wait`` (twelve waits from 0 to
+       1,671 ns), and the ``timing_gen`` unit test
+     - fails on 96e8987 (wrong pixels with DE high at port 1 line 24, seven
+       places early). Passes on 1a19be2
 
 Tests and runs
 ==============
@@ -599,7 +613,8 @@ three figures come from the ``workload`` run.
      - passes
    * - ``reset_rx_pix``
      - An rx reset of lane 2, then a pixel reset of port 1, each alone in
-       mid-traffic.
+       mid-traffic. With ``+frame_start_wait``, twelve waits of a frame start
+       before a stopped frame ends.
      - passes
    * - ``registers``
      - Reset values, byte strobes, field widths, read-only and unmapped
