@@ -818,9 +818,11 @@ stop, or after a frame whose line 0, clock 0 found no frame start, it also
 realigns the port once the fill exceeds ``RB_START`` by more than 16
 entries (timing generator and underflow). The buffer drops its contents and
 starts again as described below for a start of the port. The pixel side
-sees the port as not running until it has drained the pixel FIFO of the
-waiting entry and those behind it, and for eight core cycles after. The
-video starts again at the next frame start, as after a start from idle.
+sees the port as not running for eight core cycles, so that it drains the
+pixel FIFO of the waiting entry and those behind it. After a late frame
+start the realignment lasts until the pixel side has drained, and the eight
+cycles follow. The video starts again at the next frame start, as after a
+start from idle.
 
 The generator's wait reaches ``core_clk`` through ``u_start_held_sync`` and
 ``u_start_late_sync``, and the comparison of the fill with ``RB_START`` plus
@@ -850,8 +852,8 @@ The FIFO is not reset when the port stops running. Instead the timing
 generator drains it, popping and dropping every entry while the port is not
 running, so that no entry written before a restart, a disable, a lane going
 down or a realignment of the rate buffer is shown after it. A copy of the
-port's ``running`` register, which is also low for eight cycles after a
-realignment, reaches ``pix_clk`` through a ``sync_bit`` of its own
+port's ``running`` register, which is also low during a realignment and
+for eight cycles after it, reaches ``pix_clk`` through a ``sync_bit`` of its own
 (``u_running_sync``), a level crossing. A stop lasts at least as long as the
 eight quiet cycles of RESTART, which the synchronizer catches at any
 ``pix_clk`` period below 8 ns. A restart that an SSB follows closely can end
