@@ -565,7 +565,9 @@ Findings
      - flat timing at FF in both modes
      - fails on run 043 (-0.9 ps). A trial session on run 043's database
        put 3 buffers in front of ``reg_req``, after which flat timing reads
-       +5.3 ps at FF in both modes. Not run yet on a whole run
+       +5.3 ps at FF in both modes. Passes flat timing on run 044 (+3.7 ps
+       at FF), but in ``shift`` the margin put 60 buffers in front of
+       port-fed ``rx_data`` pins, which fails the floorplan check (run 044)
    * - I-24
      - A frame start that waited in a blank frame after a stop, short of
        filling the rate buffer, started every later frame late by its wait.

@@ -10,14 +10,18 @@ the north edge, and the core clock, frequency words, status and scan ports
 are on the south edge. The port list and register map are in the interface
 document, and the behaviour behind the ports in the specification.
 
-The design is not signed off on its current RTL, which mends six defects
+The design is not signed off on its current RTL, which mends seven defects
 found after sign-off. The RTL before the mends was signed off on run 037,
-and the figures below that name runs up to 038 are of that RTL. On the
-mended RTL, run 043 built both levels from an empty build folder, and both
-pass their whole sign-off runs with the top's utilization at 51.9%, but
-flat timing misses hold at FF by 0.9 ps on one path from the top into
-``u_lane3``. The hand-off views are run 043's. What the figures rest on is
-listed under known limits below.
+and the figures below that name runs up to 038 are of that RTL. On the RTL
+with the first six mends, run 043 built both levels from an empty build
+folder, and both pass their whole sign-off runs with the top's utilization
+at 51.9%, but flat timing misses hold at FF by 0.9 ps on one path from the
+top into ``u_lane3``. The seventh mend changes logic of the top alone, and
+no pin (a late frame start realigns the port). Run 044 laid out both levels
+with it. The partition passed its sign-off, and the top misses its
+floorplan check and the ``cfg_clk`` insertion limit (431.4 ps at SS against
+420 ps). The hand-off views are run 043's, without the seventh mend.
+What the figures rest on is listed under known limits below.
 
 Hand-off views
 ==============

@@ -18,16 +18,16 @@ frl_lane,wire_length_um,101123
 frlrx,bench_lane_gbps,12.0032
 frlrx,bench_port_mpixel_s,1188
 frlrx,bench_rs_latency_cycles,12
-frlrx,cell_area_um2,5306.55
+frlrx,cell_area_um2,5268.1
 frlrx,core_area_um2,73339.2
 frlrx,die_area_um2,74442.6
-frlrx,excepted_endpoints,1158
+frlrx,excepted_endpoints,1166
 frlrx,exceptions,18
-frlrx,hold_slack_ns,0.005313
+frlrx,hold_slack_ns,0.003669
 frlrx,max_delays_ns,3.5
 frlrx,period_ns,1
-frlrx,power_mw,187.524
-frlrx,setup_slack_ns,0.00061
-frlrx,synth_cells,28386
-frlrx,timed_endpoints,33608
-frlrx,wire_length_um,254373
+frlrx,power_mw,187.394
+frlrx,setup_slack_ns,0.043447
+frlrx,synth_cells,28368
+frlrx,timed_endpoints,33654
+frlrx,wire_length_um,253183

@@ -7,20 +7,21 @@ in four 256x128 SRAMs and regenerates 4:4:4 timing at four pixels per pixel cloc
 The design is specified in [doc/specification.rst](doc/specification.rst), its ports and registers in
 [doc/interface.rst](doc/interface.rst), and chip integration in [doc/integration.rst](doc/integration.rst).
 
-![routed top](runs/043-frlrx-routed.png)
+![routed top](runs/044-frlrx-routed.png)
 
-The picture shows the routed top of run 043 after its ECO: the eight partitions in the west column, the
+The picture shows the routed top of run 044 after its ECO: the eight partitions in the west column, the
 port-buffer strip along the west edge, and the two rate-buffer SRAM pairs in the east region.
 
-**Status.** The RTL was mended after sign-off (six defects, below). Run 043
-([runs/043-clean-signoff.rst](runs/043-clean-signoff.rst)), `make signoff` on d6368f3 from an empty build folder,
-laid out both levels from the mended RTL and gave SIGNOFF PASS at both levels (top setup +0.6 ps at SS, hold
-+5.3 ps), with utilization 51.9%. Every project script passed but flat timing, which misses hold at FF by 0.9 ps
-in both modes on one path from the top's `lane_reg_req_q[3]` into `u_lane3`, where sign-off, timing the
-partition by its views, reads at least +5.3 ps. That miss stands in signoff/pending. **The design is not signed
-off on its current RTL.** Since commit 013e3d3 the top's ECO keeps 20 ps of hold at FF on the partitions' inputs, read on the views,
-which one trial session on run 043's database showed passing flat timing (+5.3 ps at FF in both modes), but
-`make signoff` has not run with that change. That run, from an empty build folder, is the next step. Until run 043, flat timing read the stock ICG
+**Status.** The RTL was mended after sign-off (seven defects, below). **The design is not signed off on its
+current RTL.** Run 044 ([runs/044-seventh-mend.rst](runs/044-seventh-mend.rst)), `make signoff` from an empty
+build folder on the seventh mend (1a19be2, moved to 897d4b5, which changes only the bench, before any step read
+the files it changes), built both levels. The partition gave SIGNOFF PASS (28 checks) and the top SIGNOFF PASS (29 checks, setup +43.4 ps, hold +3.7 ps). `make signoff`
+failed on two project scripts of the top. The floorplan check of the final database finds 60 hold buffers that
+the ECO's margin at the partitions' inputs (013e3d3) put in front of port-fed `rx_data` pins in `shift`, in the
+port-buffer strip. Flat timing reads `cfg_clk` insertion of 431.4 ps at SS against 420 ps. Flat hold and setup now
+pass at every corner in both modes (hold +3.7 ps at FF), so run 043's flat miss is gone. Top utilization is 51.8%.
+signoff/pending lists both misses. The last run with every project script passing but one is run 043
+([runs/043-clean-signoff.rst](runs/043-clean-signoff.rst)) on d6368f3, the first six mends. Until run 043, flat timing read the stock ICG
 models, which leave every register behind a clock gate unclocked in `shift`, so its `shift` figures of earlier
 runs left those registers and the `vid*_data` outputs untimed. The route to run 043 is in runs 039 to 042: the
 first five mends passed sign-off but missed utilization (53.5%, run 039), a wider top broke the die-area goal
@@ -28,22 +29,25 @@ first five mends passed sign-off but missed utilization (53.5%, run 039), a wide
 (runs 041 and 042). The layout figures of runs 030 and 036 in the table below are those of the RTL before the
 mends, which runs 036 and 037 signed off at both levels.
 
-The hand-off views were written by `make handoff` from run 043's final databases (23 files with their manifest,
+The hand-off views were written by `make handoff` from run 043's final databases, of the RTL before the seventh mend (23 files with their manifest,
 both modes' constraints read back with the sources' figures at every corner). Release
 1.0, commit 7c425b5, was cut from the final databases of runs 025 and 026, on which flat timing missed hold in
 `shift` inside the partitions (-59.5 ps at FF), hold in `func` at FF and `core_clk` skew.
 
-RTL freeze was declared on the RTL of commit 5fa8db8. Since then `rtl/` has changed only by six mends, each in
-a commit that names the testbench check it answers. The checks now stand in the runs `video_registers` and
-`link_damage`, which fail on the frozen RTL and pass on the mended one: `UNDERFLOWS` after a pixel reset (the
-underflow toggle is cleared by the core reset alone), a timing change while the port is stopped (the timing
-generator runs each frame on its own copy of the timing registers, handed over from the core side), a
+RTL freeze was declared on the RTL of commit 5fa8db8. Since then `rtl/` has changed only by seven mends, each in
+a commit that names the testbench check it answers. The checks stand in the runs `video_registers`, `link_damage`
+and `reset_rx_pix` with `+frame_start_wait`, which fail on the RTL before their mends and pass on the mended one: `UNDERFLOWS` after a
+pixel reset (the underflow toggle is cleared by the core reset alone), a timing change while the port is stopped
+(the timing generator runs each frame on its own copy of the timing registers, handed over from the core side), a
 `FSYN_GAIN` write during an update (an update takes all its operands in its sample cycle), an 18-bit slip of a
-lane (the lane relocks), a damaged SSB slot (a rejected slot that shows SSB still resets the descramblers) and a
+lane (the lane relocks), a damaged SSB slot (a rejected slot that shows SSB still resets the descramblers), a
 frame start that reaches the head of the pixel FIFO long before a stopped frame ends (a rate-buffer overflow
-while it waits realigns the port at the next frame start). The sixth check fails on 3c05dde and passes on
-ee46af8. Run 039 laid out both levels from the first five mends, and runs 042 and 043 from all six. No earlier ECO script
-or patch is left out of the new layout, since the ECO sessions of both levels are stages of the flow. A later change to `rtl/` needs a reason from a
+while it waits realigns the port at the next frame start), and a frame start that waits in a blank frame out of
+step with the source, short of filling the buffer (the port realigns once the fill passes `RB_START` by 16
+entries). The sixth check fails on 3c05dde and passes on ee46af8, the seventh fails on 96e8987 and passes on
+1a19be2. Run 039 laid out both levels from the first five mends, runs 042 and 043 from the first six, and run
+044 from all seven. No earlier ECO script or patch is left out of the new layout, since the ECO sessions of both
+levels are stages of the flow. A later change to `rtl/` needs a reason from a
 report, a review or a failing test, named in its commit.
 
 ## Targets and results
@@ -59,7 +63,7 @@ both levels' netlists and extracted parasitics.
 | Port pixel rate | at least 1,188 Mpixel/s | 1,188.001 Mpixel/s | testbench `workload` |
 | Correction latency | at most 16 core cycles | 12 cycles, measured by the testbench at the pins of a copy of each lane, on the RTL (sign-off's bench check) and on the partition's synthesized and final netlists (sign-off's gatesim, `synth/test=latency` and `final/test=latency`) | testbench `latency`, run 039 (the partition's sign-off) |
 | Mutants caught, partition | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 with the partition's pin bench, 28 of 30 and 15 of 20 by the testbench alone | sign-off's mutant check on the mended RTL (commit 5481c8c and the pin bench's `window` run) |
-| Mutants caught, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | sign-off's mutant check on the RTL of commit ee46af8 |
+| Mutants caught, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | sign-off's mutant check on the RTL of commit 1a19be2 with the bench of 897d4b5 (CI) |
 | Setup at SS, partition | no negative slack | +146.8 ps (sign-off) | run 039 |
 | Hold at SS / TT / FF, partition, func | no negative slack | +17.2 / +14.5 / +7.5 ps (flow's closure report on the final database); sign-off's worst hold over both modes and all corners +7.5 ps | run 030 |
 | Hold at SS / TT / FF, partition, shift | no negative slack | +34.6 / +19.4 / +7.5 ps (flow's closure report) | run 030 |
@@ -89,7 +93,9 @@ Hold buffers by cause (`scripts/hold_buffers.py`, both levels after their ECO, t
 | others (scan inputs and data within one tree, SRAM inputs, ports) | 800 | 3,502 |
 | all, share of cell area (budget) | 1,440, 3.82% (8%) | 5,094, 7.72% (10%) |
 
-[signoff/pending](signoff/pending) holds the one open item: flat timing's hold at FF from `lane_reg_req_q[3]` into `u_lane3` (-0.9 ps in both modes, run 043).
+[signoff/pending](signoff/pending) holds two open items of run 044: the top's floorplan check (hold buffers of
+the partition-input margin in the port-buffer strip) and flat timing's `cfg_clk` insertion (431.4 ps at SS
+against 420 ps). The targets above name run 043 where run 044's figures were not copied in.
 
 ## Using the repository
 
