@@ -49,14 +49,16 @@ Causes
 ------
 
 The ECO's margin at the partitions' inputs (013e3d3) acts in ``shift`` too. Its first ``shift``
-session at FF (session 5) found 290 partition inputs under 20 ps, most of them ``rx_data`` pins
-fed from the top's ports, and put 60 buffers in front of them::
+session at FF (session 5) found 290 partition inputs under 20 ps, 288 of them ``rx_data`` pins
+fed from the top's ports and two ``reg_req`` pins, and put 60 buffers in front of them::
 
     [INFO FLW-0957] shift fast: 290 partition inputs under 20 ps of hold: u_lane1/rx_data[27], ...
     [INFO FLW-0957] shift fast: 60 buffers in front of partition inputs, 0 still under 20 ps
 
-Those buffers stand in the port-buffer strip and between a port's buffer and its lane pin, which
-the floorplan check forbids, so the three floorplan misses follow from the margin. The margin was
+The floorplan check finds 58 cells other than taps and port buffers in the port-buffer strip (the
+one it names is ``lane_hold_06880``), and the margin's buffers between a port's buffer and its
+lane pin. The three floorplan misses follow from the margin, though the 58 cells were not listed
+one by one. The margin was
 tried before this run in one ``func`` session only. It must leave out the inputs that a port
 drives, which the output and port margins already handle.
 

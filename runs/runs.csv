@@ -42,4 +42,4 @@ run,level,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,area 
 041,frlrx,"trials to the hold repair after the tree (make frlrx-cts) in clones of 3c05dde with run 040's partition views: the tree as built held 750 BUFx24 clock buffers, 634 dummy loads and 6,480 BUFx2 hold buffers; a BUFx12 tree without dummy loads and HB delay cells for the repair took the cells from 5,802.4 to 5,427.2 um2 with the tree's arrivals no wider and no hold miss left (commit 1b369ce)",n/a,n/a,"+8.6 func FF, +10.0 shift FF (flow, after the repair)",n/a,n/a,"top 5,427.2 um2 of cells after the tree, 2,937 hold buffers (300.5 um2)",3c05dde (trial flow files)
 042,frl_lane and frlrx,"make signoff on 1b369ce (the sixth mend and run 041's tree changes) in run 040's build folder, partition stages taken by checksum, 17:08 to 21:02: partition SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks); top utilization 51.9% passes; flat timing fails hold in shift at FF at vid1_de (-3.9 ps), so make signoff failed on that check alone",+2.8 (top sign-off func SS); +146.8 (partition),0,+4.7 (top sign-off); +5.7 (partition); flat -3.9 shift FF,0,0,"top 5,305.5 um2 of cells (sign-off), 5,498 um2 with taps, hold buffers 7.10%; partition 2,933.4 um2",1b369ce
 043,frl_lane and frlrx,"make signoff on d6368f3 from an empty build folder in a new clone, 22:50 to 03:24: partition SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks); top utilization 51.9% passes; flat timing reads the gated registers in shift and every output at +7.3 ps or more at FF, but misses hold at FF by 0.9 ps in both modes from lane_reg_req_q[3] into u_lane3, so make signoff failed on that check alone; make handoff wrote 23 files from these databases",+0.6 (top sign-off func SS); +146.8 (partition),0,+5.3 (top sign-off); +5.7 (partition); flat -0.9 func and shift FF,0,0,"top 5,306.6 um2 of cells (sign-off), 5,499 um2 with taps, hold buffers 7.09%; partition 2,933.4 um2",d6368f3
-044,frl_lane and frlrx,"make signoff from an empty build folder in a new clone on 1a19be2 (seventh mend, ECO margin at the partitions' inputs), moved to 897d4b5 (bench only) before any step read its changes, 00:55 to 05:45: partition SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks, setup +43.4 ps, hold +3.7 ps); the top's first ECO full route routed at its third attempt after two DRT-1231 stops; make signoff failed on the top's floorplan check (60 hold buffers of the partition-input margin in the port-buffer strip) and on flat timing's cfg_clk insertion (431.4 ps at SS, limit 420); flat hold passes everywhere (+3.7 ps func FF)",+33.5 (flat func SS); +146.8 (partition),0,+3.7 (flat func FF); +5.7 (partition),0,0,"top 5,460 um2 of cells with taps (51.8%), hold buffers 6.28%; partition 2,933.4 um2",897d4b5
+044,frl_lane and frlrx,"make signoff from an empty build folder in a new clone on 1a19be2 (seventh mend, ECO margin at the partitions' inputs), moved to 897d4b5 (bench only) before any step read its changes, 00:55 to 05:45: partition SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks, setup +43.4 ps, hold +3.7 ps); the top's first ECO full route routed at its third attempt after two DRT-1231 stops; make signoff failed on the top's floorplan check (60 hold buffers of the partition-input margin in the port-buffer strip) and on flat timing's cfg_clk insertion (431.4 ps at SS, limit 420); flat hold passes everywhere (+3.7 ps func FF)",+43.4 (top sign-off); +33.5 (flat func SS); +146.8 (partition),0,+3.7 (top sign-off); +3.7 (flat func FF); +5.7 (partition),0,0,"top 5,460 um2 of cells with taps (51.8%), hold buffers 6.28%; partition 2,933.4 um2",897d4b5

@@ -16,9 +16,10 @@ port-buffer strip along the west edge, and the two rate-buffer SRAM pairs in the
 current RTL.** Run 044 ([runs/044-seventh-mend.rst](runs/044-seventh-mend.rst)), `make signoff` from an empty
 build folder on the seventh mend (1a19be2, moved to 897d4b5, which changes only the bench, before any step read
 the files it changes), built both levels. The partition gave SIGNOFF PASS (28 checks) and the top SIGNOFF PASS (29 checks, setup +43.4 ps, hold +3.7 ps). `make signoff`
-failed on two project scripts of the top. The floorplan check of the final database finds 60 hold buffers that
-the ECO's margin at the partitions' inputs (013e3d3) put in front of port-fed `rx_data` pins in `shift`, in the
-port-buffer strip. Flat timing reads `cfg_clk` insertion of 431.4 ps at SS against 420 ps. Flat hold and setup now
+failed on two project scripts of the top. In `shift` the ECO's margin at the partitions' inputs (013e3d3) put 60
+hold buffers in front of partition inputs, 288 of the 290 it found short being port-fed `rx_data` pins, and the
+floorplan check of the final database finds 58 cells other than taps and port buffers in the port-buffer strip,
+such as `lane_hold_06880`. Flat timing reads `cfg_clk` insertion of 431.4 ps at SS against 420 ps. Flat hold and setup now
 pass at every corner in both modes (hold +3.7 ps at FF), so run 043's flat miss is gone. Top utilization is 51.8%.
 signoff/pending lists both misses. The last run with every project script passing but one is run 043
 ([runs/043-clean-signoff.rst](runs/043-clean-signoff.rst)) on d6368f3, the first six mends. Until run 043, flat timing read the stock ICG
